@@ -47,11 +47,14 @@ check-channels:
 check-scan:
 	$(PYTHON) scripts/scan_shift/scan_shift.py $(CHECK_SCAN_NETLIST)
 
+# Both corners run, and the target fails after them if either failed
 check-flat-timing:
+	status=0; \
 	FLAT_TOP_SPEF=$(CHECK_SIGNOFF_TOP)/parasitics/SS.spef FLAT_PROBE_SPEF=$(CHECK_SIGNOFF_PROBE)/parasitics/SS.spef \
-		scripts/flat_timing.sh slow
+		scripts/flat_timing.sh slow || status=1; \
 	FLAT_TOP_SPEF=$(CHECK_SIGNOFF_TOP)/parasitics/FF.spef FLAT_PROBE_SPEF=$(CHECK_SIGNOFF_PROBE)/parasitics/FF.spef \
-		scripts/flat_timing.sh fast
+		scripts/flat_timing.sh fast || status=1; \
+	exit $$status
 
 # Both revisions share one outline and one pin placement
 check-revisions:
