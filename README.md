@@ -87,13 +87,22 @@ Open, for the first full pass (routing, GDS and sign-off at every level):
   across the hierarchy against 100 ps, its latest registers being p12's late packer registers.
 - b0 is placed in the frozen a0 outline (47.8%) with the same outline and pins; it is not routed, so the
   comparison of both revisions on routed databases is not done.
-- Mutant survivors, in the probe's draw on the current RTL and bench (p16): `~count_enable` stuck at 1 in the
-  histogram's soft read, which changes only a read issued in the one to three cycles after the CTRL write that
-  stops counting, before that write is acknowledged, while the configuration bus allows one access at a time; and
-  bits 30 and 159 of the interval counts' stepped values stuck at 0 in the flit counter, which only an interval of
-  2^30 events or more reaches. The packer's `held != 0` survivor of p12 and p14 is caught by a new trace case, and
-  the top's interval timer reset is set aside by the sign-off command now that the top's scan is listed as
-  inserted at layout.
+- Mutant survivors, in the probe's draw on the current RTL and bench (p16, and again in a mutants-only run on the
+  same sources): 19 (the REQ_SEEN interval count's bit 30 stuck at 0), 109 (window 0's hit count bit 31 stuck at 0)
+  and 106 (`~count_enable` stuck at 1 in the histogram's soft read). No bench that the sign-off command accepts can
+  kill them:
+  - 19 and 109 need an interval of 2^30 or 2^31 events, one a cycle at most, about 13 and 26 hours of simulation
+    at the bench's 23,000 cycles a second. No register loads the interval counts (INTERVAL and clear_counters
+    restart them at 0), the command rejects a bench that reaches into the design, and its mutants run a flattened
+    netlist in which those registers have no name. The same case with bit 16 stuck at 0 fails the bench, so the
+    counts are checked at full width.
+  - 106 changes only a bin read issued one to three cycles after the CTRL write that stops counting, before that
+    write is acknowledged, and the configuration bus allows one access at a time. A side-by-side probe bench of
+    the real and the mutated RTL (outside the repository) showed the difference only for such reads. A read issued
+    in the acknowledge cycle samples the fresh word with no cycle to spare; the specification does not say how soon
+    after counting stops the bins may be read.
+  The packer's `held != 0` survivor of p12 and p14 is caught by a new trace case, and the top's interval timer reset
+  is set aside by the sign-off command now that the top's scan is listed as inserted at layout.
 - The probe's own port budgets are the project's derivation from the top's, not the specification's.
 - The AHB slave holds HREADYOUT low during the fabric reset, as the specification says; AHB-Lite expects a slave
   to drive it high during reset. It is harmless on a bus whose master is idle in reset, and it is listed here.
