@@ -50,7 +50,8 @@ Levels, clocks and modes
      - 8 ps
 
 In the ``shift`` mode scan_en and test_mode are 1 and both clocks run at 10 ns on their own pins. The ``func``
-mode has scan_en and test_mode at 0. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+mode has scan_en and test_mode at 0. The scan ports carry data only in the shift mode, so in the func mode
+scan_in is not sampled and scan_out must not be, and their setup there is not timed (their hold is). Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
 hold, with 5% OCV early and late. The SRAM views are typical only, so they carry 10%.
 
 Port budgets count from the mean arrival of each clock at the registers behind the ports, as sign-off measures

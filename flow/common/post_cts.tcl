@@ -9,7 +9,11 @@ estimate_parasitics -placement
 
 # REPAIR
 set ::env(HOLD_SLACK_MARGIN) $::env(NTM_CTS_HOLD_MARGIN)
-repair_timing_helper
+set buffer_bound {}
+if {[info exists ::env(NTM_CTS_HOLD_BUFFER_PERCENT)]} {
+  set buffer_bound [list -max_buffer_percent $::env(NTM_CTS_HOLD_BUFFER_PERCENT)]
+}
+repair_timing_helper {*}$buffer_bound
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -74,7 +74,10 @@ export PDN_TCL = $(NTM_FLOW)/pdn.tcl
 # The placer sees the probes' M1 to M5 blockages as congestion everywhere over the strip, and its
 # routability and timing modes then diverged (GPL-0305). Cells stay in the bands and the top
 # region either way, and timing is repaired after placement.
-export PLACE_DENSITY = 0.55
+# The top region's cells fill about 27% of it. At 0.55 they gathered in its northern half (run t7,
+# nothing below 50 um), where the arbiter's inputs met the north band and detailed routing left most
+# of its violations.
+export PLACE_DENSITY = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export LAYER_PARASITICS_FILE = $(NTM_FLOW)/parasitics.tcl
@@ -85,10 +88,11 @@ export PRE_RESIZE_TCL = $(NTM_FLOW)/lanes.tcl
 export SKIP_BUFFER_REMOVAL = 1
 export NTM_LANE_BUFFER = BUFx6f_ASAP7_75t_L
 export NTM_LANE_MARGIN = 2.0
-# The lanes stay out of the probes' top 30 um, which carries the inner probes' own nets into the top region
-# (172 from each north edge, besides the band's broadcast drops). With 12 um (187 M6 tracks less the straps)
-# run t6's global route kept 3,942 overflow over the inner probes' north edges after 30 iterations.
-export NTM_LANE_TOP_KEEP = 30.0
+# The lanes stay out of the probes' top 15 um, which carries the inner probes' own nets into the top region
+# (172 from each north edge, besides the band's broadcast drops). At 30 um (run t7) the 800 lanes of a side
+# filled about 95% of the M6 tracks left to them, and the global router took lanes into the bands on M2
+# (33 ohm/um extracted, against 15 on M6), which cost the outer drain buses about 670 ps.
+export NTM_LANE_TOP_KEEP = 15.0
 export POST_RESIZE_TCL = $(NTM_FLOW)/place_repair.tcl
 
 # A repeater that repair_design drops over a probe lies up to half its height, about 48 um, from a
@@ -104,13 +108,21 @@ export POST_CTS_TCL = $(NTM_FLOW)/post_cts.tcl
 # buffers before the scan inputs (-73 ps), so the top repairs with 5 ps.
 export HOLD_SLACK_MARGIN = 5
 export NTM_CTS_HOLD_MARGIN = 5
+# On p16's views the tap inputs at FF come out a few ps short, all 5,143 of them, and the repair stopped at
+# the default bound of 20% of the cells (run t8). Each takes one buffer in the south band.
+export NTM_CTS_HOLD_BUFFER_PERCENT = 40
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Detailed routing starts with the overflow that is left. In run t7 it fell from 813 after 10 iterations to 515
 # after 30, all of it over the inner probes' drain pins, and global routing alone did not clear it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The resistance-aware mode keeps the critical long nets off M2 and M3 where it can: on t7's tree it took the
+# lanes' M2 from 24 to 15 mm and the overflow from 515 to 449.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion \
+	-resistance_aware -critical_nets_percentage 30
+export NTM_GRT_REPAIR ?= 1
+export NTM_GRT_REPAIR_PASSES ?= 10
 # The first detailed route of the top is bounded: in run t7 its first three iterations left 17,813, 12,169 and
 # 13,036 violations at about 7 minutes each.
 export DETAILED_ROUTE_END_ITERATION = 4

@@ -13,6 +13,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# SETUP REPAIR
+# Sizing and buffering on the global route's parasitics, followed by the flow's incremental route of the
+# changed nets. The flow's own repair_design stalled on the top (run t7), so slew and capacitance are left
+# to sign-off. The incremental route takes the congestion that the main route leaves.
+if {$::env(NTM_GRT_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes $::env(NTM_GRT_REPAIR_PASSES) -verbose
+
+  global_route -start_incremental
+  detailed_placement -max_displacement 60
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(REPORTS_DIR)/global_route_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(REPORTS_DIR)/global_route_hold.txt
 
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(NTM_ROOT)/flow/ntm_top/global_route_post.tcl

@@ -37,6 +37,15 @@ foreach entry $ordered x [dict get $plan origins] {
   utl::info FLW 949 "P$index [$inst getName] at ([format %.3f $x], [format %.3f $y]) R0"
 }
 
+# SOUTH EDGE ROW
+# The lowest row's VSS rail lies on the die's edge, where pdngen drops the vias to the M5 straps, so
+# that rail and every cell on it were cut off from VSS (run t7). The row goes before the tap cells.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # TOP LOGIC FENCE
 # Global placement keeps the top's own cells in the top region, with the band segments above and
 # below it, so that its registers form one compact clock tree and the long wires run between probe
