@@ -1,7 +1,9 @@
 # LAYERS
-# Non-leaf clock nets (the spine and the trunks of the top's own trees) stay on M6 and M7. Leaf nets
-# route with the signals.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+# Non-leaf clock nets (the spine and the trunks of the top's own trees) stay on M4 to M7. Leaf nets
+# route with the signals. With M6 and M7 alone the spine found the north band's M6 full beside the top
+# region and went round over the probes (run t8: 397 to 412 ps at the probes' pins at SS, against 291 ps
+# after the tree), while M4 there had room.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 
 # TRANSITION LAYERS
 # The global router halves the capacity of a layer whose default via is wider than 0.8 of the

@@ -28,3 +28,11 @@ set_multicycle_path -hold 9 -from $scan_controls
 # 800 ps after the tree, against the one-period bound meant for synchronizers. The fabric_clk
 # chain shifts at 10 ns, so those paths get only slew repair here.
 set_false_path -from $scan_controls -to [get_clocks fabric_clk]
+
+# SCAN DATA
+# Scan data moves only while shifting at 10 ns, so it gets the same ten periods. At one period the probes'
+# scan outputs, 700 um from the top region, took the repair's effort after global routing (run t8).
+set_multicycle_path -setup 10 -from [get_ports scan_in*]
+set_multicycle_path -hold 9 -from [get_ports scan_in*]
+set_multicycle_path -setup 10 -to [get_ports scan_out*]
+set_multicycle_path -hold 9 -to [get_ports scan_out*]
