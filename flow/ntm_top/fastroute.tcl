@@ -1,8 +1,8 @@
 # LAYERS
 # Non-leaf clock nets (the spine and the trunks of the top's own trees) stay on M4 to M7. Leaf nets
-# route with the signals. With M6 and M7 alone the spine found the north band's M6 full beside the top
-# region and went round over the probes (run t8: 397 to 412 ps at the probes' pins at SS, against 291 ps
-# after the tree), while M4 there had room.
+# route with the signals. The spine's own guides are set after routing (spine_guides.tcl), since neither
+# M6 and M7 (run t8) nor M4 to M7 (run t10) kept it in the north band, and with M4 and M5 alone the band's
+# M4 overflowed (1,677, on t10's tree).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 
 # TRANSITION LAYERS

@@ -35,6 +35,7 @@ if {$::env(NTM_GRT_REPAIR)} {
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(REPORTS_DIR)/global_route_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(REPORTS_DIR)/global_route_hold.txt
 
+source $::env(NTM_ROOT)/flow/ntm_top/spine_guides.tcl
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(NTM_ROOT)/flow/ntm_top/global_route_post.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
