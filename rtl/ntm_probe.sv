@@ -47,14 +47,35 @@ module ntm_probe #(
 );
 
   // RESET AND FREEZE PORT REGISTERS
-  // rst_n is registered once here and drives every unit, so the reset tree
-  // starts inside the partition.
-  logic reset_n;
+  // rst_n is registered once for each unit, so that each reset tree stays
+  // local to its unit. The copies are equal, and the keep attribute stops
+  // synthesis from merging them back into one register.
+  logic tap_reset_n;
+  logic regs_reset_n;
+  logic filter_reset_n;                    // also the trigger port register
+  logic tracker_reset_n;
+  logic histogram_reset_n;
+  logic counter_reset_n;
+  logic encoder_reset_n;
+  logic packer_reset_n;
+  logic buffer_reset_n;
   logic freeze;
 
+  (* keep *)
   always_ff @(posedge noc_clk) begin
-    reset_n <= rst_n;
-    freeze  <= trig_freeze;
+    tap_reset_n       <= rst_n;
+    regs_reset_n      <= rst_n;
+    filter_reset_n    <= rst_n;
+    tracker_reset_n   <= rst_n;
+    histogram_reset_n <= rst_n;
+    counter_reset_n   <= rst_n;
+    encoder_reset_n   <= rst_n;
+    packer_reset_n    <= rst_n;
+    buffer_reset_n    <= rst_n;
+  end
+
+  always_ff @(posedge noc_clk) begin
+    freeze <= trig_freeze;
   end
 
   // SCAN
@@ -84,7 +105,7 @@ module ntm_probe #(
 
   ntm_tap_capture u_tap (
     .clk           (noc_clk),
-    .rst_n         (reset_n),
+    .rst_n         (tap_reset_n),
     .tap_req_valid (tap_req_valid),
     .tap_req_class (tap_req_class),
     .tap_req_hdr   (tap_req_hdr),
@@ -145,7 +166,7 @@ module ntm_probe #(
     .WINDOWS (WINDOWS)
   ) u_regs (
     .clk               (noc_clk),
-    .rst_n             (reset_n),
+    .rst_n             (regs_reset_n),
     .scan_en           (scan_en),
     .cfg_valid         (cfg_valid),
     .cfg_write         (cfg_write),
@@ -202,7 +223,7 @@ module ntm_probe #(
     .WINDOWS (WINDOWS)
   ) u_filter (
     .clk               (noc_clk),
-    .rst_n             (reset_n),
+    .rst_n             (filter_reset_n),
     .req_valid         (req_valid),
     .req_hdr           (req_hdr),
     .req_address       (req_address),
@@ -228,7 +249,7 @@ module ntm_probe #(
 
   // TRIGGER PORT REGISTER
   always_ff @(posedge noc_clk) begin
-    if (!reset_n) begin
+    if (!filter_reset_n) begin
       trig_event <= 1'b0;
     end else begin
       trig_event <= hit_trigger;
@@ -266,7 +287,7 @@ module ntm_probe #(
     .WINDOWS (WINDOWS)
   ) u_tracker (
     .clk                   (noc_clk),
-    .rst_n                 (reset_n),
+    .rst_n                 (tracker_reset_n),
     .scan_en               (scan_en),
     .rsp_read              (rsp_read),
     .rsp_tag               (rsp_tag),
@@ -319,7 +340,7 @@ module ntm_probe #(
     .WINDOWS (WINDOWS)
   ) u_histogram (
     .clk            (noc_clk),
-    .rst_n          (reset_n),
+    .rst_n          (histogram_reset_n),
     .scan_en        (scan_en),
     .result_valid   (result_valid),
     .result_tracked (result_tracked),
@@ -356,7 +377,7 @@ module ntm_probe #(
     .WINDOWS (WINDOWS)
   ) u_counter (
     .clk               (noc_clk),
-    .rst_n             (reset_n),
+    .rst_n             (counter_reset_n),
     .scan_en           (scan_en),
     .req_seen          (req_valid),
     .rsp_seen          (rsp_valid),
@@ -407,7 +428,7 @@ module ntm_probe #(
   // so none of them can be written after the rearm.
   ntm_trace_encoder u_encoder (
     .clk                    (noc_clk),
-    .rst_n                  (reset_n),
+    .rst_n                  (encoder_reset_n),
     .req_valid              (rec_req_valid & ~freeze),
     .req_ts                 (rec_ts),
     .req_hdr                (rec_req_hdr),
@@ -451,7 +472,7 @@ module ntm_probe #(
 
   ntm_trace_packer u_packer (
     .clk                    (noc_clk),
-    .rst_n                  (reset_n),
+    .rst_n                  (packer_reset_n),
     .rsp_record_valid       (rsp_record_valid),
     .rsp_record             (rsp_record),
     .req_record_valid       (req_record_valid),
@@ -484,7 +505,7 @@ module ntm_probe #(
   // TRACE BUFFERS
   ntm_trace_buffer u_buffer (
     .clk             (noc_clk),
-    .rst_n           (reset_n),
+    .rst_n           (buffer_reset_n),
     .word_write      (word_write),
     .word_address    (word_address),
     .word_data       (word_data),

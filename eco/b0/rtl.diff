@@ -1,6 +1,6 @@
 --- a/rtl/ntm_probe.sv
 +++ b/rtl/ntm_probe.sv
-@@ -114,6 +114,7 @@
+@@ -135,6 +135,7 @@
    logic                     trace_enable;
    logic                     cnt_record;
    logic                     orphan_trace;
@@ -8,7 +8,7 @@
    logic                     flush;
    logic                     hist_clear;
    logic                     clear_counters;
-@@ -157,6 +158,7 @@
+@@ -178,6 +179,7 @@
      .trace_enable      (trace_enable),
      .cnt_record        (cnt_record),
      .orphan_trace      (orphan_trace),
@@ -16,7 +16,7 @@
      .flush             (flush),
      .hist_clear        (hist_clear),
      .clear_counters    (clear_counters),
-@@ -342,6 +344,20 @@
+@@ -363,6 +365,20 @@
      .lat_count      (lat_count)
    );
  
@@ -37,7 +37,7 @@
    // FLIT COUNTER
    logic        rsp_written;
    logic        req_written;
-@@ -392,7 +408,8 @@
+@@ -413,7 +429,8 @@
  
    // TRACE ENCODER
    logic         rsp_record_valid;
@@ -47,7 +47,7 @@
    logic         req_record_valid;
    logic [207:0] req_record;
    logic         cnt_record_valid;
-@@ -422,12 +439,15 @@
+@@ -443,12 +460,15 @@
      .rsp_latency            (rec_rsp_latency),
      .rsp_payload_valid      (rec_rsp_payload_valid),
      .rsp_payload            (rec_rsp_payload),
@@ -63,8 +63,8 @@
      .req_record_valid       (req_record_valid),
      .req_record             (req_record),
      .cnt_record_valid       (cnt_record_valid),
-@@ -454,6 +474,7 @@
-     .rst_n                  (reset_n),
+@@ -475,6 +495,7 @@
+     .rst_n                  (packer_reset_n),
      .rsp_record_valid       (rsp_record_valid),
      .rsp_record             (rsp_record),
 +    .rsp_record_crc         (rsp_record_crc),
