@@ -58,12 +58,14 @@ probe-route: probe-cts
 # Hold is repaired on the routed database. A new detailed route (newer than the saved copy) is saved and
 # repaired; otherwise the repaired database stands.
 PROBE_ECO_HOLD_MARGIN ?= 10
+PROBE_ECO_CLOCK_SLEW ?= 70
 probe-eco: probe-route
 	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_eco.odb ] || [ 5_2_route.odb -nt 5_route_pre_eco.odb ]; then \
 		cp 5_route.odb 5_route_pre_eco.odb && rm -f 6_*; fi
 	if [ ! -f $(PROBE_RESULTS)/6_1_fill.odb ]; then \
 		$(PROBE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-			NTM_ECO_HOLD_MARGIN=$(PROBE_ECO_HOLD_MARGIN); fi
+			NTM_ECO_HOLD_MARGIN=$(PROBE_ECO_HOLD_MARGIN) \
+			NTM_ECO_CLOCK_SLEW=$(PROBE_ECO_CLOCK_SLEW); fi
 
 # Setup misses left after routing take faster Vt flavours on the routed database (flow/common/eco_vt.tcl). A new
 # detailed route (newer than the saved copy) is saved and swapped; otherwise the swapped database stands.

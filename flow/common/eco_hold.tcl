@@ -28,6 +28,60 @@ foreach inst $existing {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
+
+# CLOCK PIN SLEW
+# A leaf net of the tree can reach a few registers round a register file (run p19: three histogram
+# registers west of the tracker's file on a leaf driven from its east side, 105 ps at TT against 60). Each
+# register clock pin over the bound moves to the nearest other leaf buffer of the same tree, whose arrival
+# differs by the tree's own skew, and both nets are routed again. The bound is read at the slow corner.
+set touched [dict create]
+set moved 0
+if {[info exists ::env(NTM_ECO_CLOCK_SLEW)]} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::env(NTM_ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set old_net [$iterm getNet]
+    foreach net_pin [$old_net getITerms] {
+      if {[$net_pin isOutputSignal]} {
+        set driver [$net_pin getInst]
+      }
+    }
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] -> tree]} {
+      utl::error FLW 988 "Clock pin [get_full_name $pin] is not driven by a leaf buffer of the tree"
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      if {$leaf eq $driver || ![string match *_$tree [$leaf getName]]} {
+        continue
+      }
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set new_net [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    dict set touched [$old_net getName] $old_net
+    dict set touched [$new_net getName] $new_net
+    incr moved
+    puts "Clock pin [get_full_name $pin] ([format %.1f $slew] ps) moved from [$old_net getName] to [$new_net getName]"
+  }
+}
+puts "Clock pin ECO: $moved pins moved"
+
 repair_timing -hold -hold_margin $::env(NTM_ECO_HOLD_MARGIN) -max_buffer_percent 20 -verbose
 detailed_placement
 foreach inst $existing {
@@ -36,7 +90,6 @@ foreach inst $existing {
 check_placement -verbose
 
 # The nets of the new buffers lose their wires, and global route covers them again
-set touched [dict create]
 set added 0
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
