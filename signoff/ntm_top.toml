@@ -77,6 +77,13 @@ scheme = "qualified"
 from = ["u_cdc.response_error", "u_cdc.response_rdata"]
 reason = "change only with the response sequence bit; the AHB slave reads them when the synchronized bit matches its request"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_probe_*.scan_in"]
+modes = ["func"]
+reason = "scan data into the probes' chains moves only while shifting; in func the probes hold scan_en low, so their scan inputs reach no register, and the func SDC leaves their setup untimed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ntm_top_func.sdc"]
