@@ -194,6 +194,36 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 1 (short on M4 at the tracker's register file)
      - 51.62% routed, 6,625 hold buffers
+   * - p18
+     - b0a77f7
+     - ntm_probe a0
+     - CTS, views after the tree; stopped in detailed route
+     - -0.59 after CTS (as p16)
+     -
+     - +9.28 after CTS (3,763 hold buffers, as p16)
+     - 0
+     - 1 when stopped
+     - p16 again, after the build folder was lost
+   * - p19
+     - 1cb0116, 6 threads
+     - ntm_probe a0
+     - detailed route, Vt ECO, GDS, whole sign-off
+     - +10.3 after the Vt ECO (sign-off, SS); -21.6 before
+     - 0
+     - -21.9 (sign-off, FF, 75 endpoints)
+     - 0
+     - 0
+     - 50.94% routed, 5,436 hold buffers
+   * - p19e
+     - p19's routed database, hold ECO stage of 3d77774
+     - ntm_probe a0
+     - hold ECO, stopped in its detailed route
+     -
+     -
+     - -25.1 before the ECO (flow's extraction)
+     -
+     - 1,230,500 at 80% of the first iteration
+     - 90 hold buffers added
    * - b2
      - 45347c3, REV=b0
      - ntm_probe b0
@@ -275,7 +305,48 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 517 after 15 iterations
      - 10,140 at the stop
      - lanes out of the top 30 um
+   * - t8
+     - fc21f9e with the changes of 52cb85a, on p16's views
+     - ntm_top a0
+     - global route with repair; detailed route lost in a machine restart
+     - -197.2 after the repair at global route (-365.8 before)
+     - -3,055
+     - -103.2 at global route (tap inputs)
+     - 295
+     - 7,512 in the first iteration
+     - top region at a density of 0.30
+   * - t9
+     - b0a77f7's top changes on ffbe780, on p16's views
+     - ntm_top a0
+     - CTS; global route lost in a machine restart
+     - +4.55 after CTS
+     -
+     - +4.98 after CTS (7,809 hold buffers)
+     -
+     - not routed
+     -
+   * - t10
+     - b0a77f7, p18's views after its tree, 5 threads
+     - ntm_top a0
+     - detailed route (8 iterations), GDS with p19's GDS
+     - -216.2 after the repair at global route (-342.5 before)
+     - -15,995
+     - -158.8 at global route (hold margin -33 ps after the tree, for views 38 ps late)
+     - 327
+     - 2,317 at the end (sign-off: 2,318 rule violations, 654 drc markers)
+     - the spine's root net still went round (to y 13 um)
+   * - t11
+     - 3d77774, p19's routed views, 6 threads
+     - ntm_top a0
+     - detailed route (9 iterations), GDS, whole sign-off (OPEN: every miss pending)
+     - -240.7 (sign-off, SS); -122.3 after the repair at global route
+     - -36,290 (488 endpoints)
+     - -79.3 (sign-off, FF, 4,952 endpoints)
+     - 332 (199 after 30 iterations)
+     - 2,350 at the end (sign-off: 2,354 rule violations, 664 drc markers)
+     - spine guided along the north band
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
-(p10, p11 and p12), ``t3_top.rst`` (t3, t4 and t5), ``p13_probe.rst`` (p13 to p16), ``t6_top.rst`` (t6 and t7).
+(p10, p11 and p12), ``t3_top.rst`` (t3, t4 and t5), ``p13_probe.rst`` (p13 to p16), ``t6_top.rst`` (t6 and t7),
+``p19_probe.rst`` (p17 to p19e), ``t8_top.rst`` (t8 to t11).

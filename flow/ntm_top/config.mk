@@ -123,9 +123,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 	-resistance_aware -critical_nets_percentage 30
 export NTM_GRT_REPAIR ?= 1
 export NTM_GRT_REPAIR_PASSES ?= 10
-# The first detailed route of the top is bounded: in run t7 its first three iterations left 17,813, 12,169 and
-# 13,036 violations at about 7 minutes each.
-export DETAILED_ROUTE_END_ITERATION = 4
+# The top's detailed route is bounded. In run t11 its iterations went from 9,938 to 2,350 violations in 45
+# minutes, and the last five took it down by 50 only, against the global route's overflow.
+export DETAILED_ROUTE_END_ITERATION = 8
 # The top's global route step is its own (global_route.tcl, run by make top-grt), with no repair: in run t7 the
 # flow's repair_design stopped advancing after 11,000 of 23,232 nets, and the flow's incremental routes after its
 # repairs stop at any overflow. The tree's repair met setup and hold, and sign-off judges slew and capacitance.
