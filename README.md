@@ -24,7 +24,7 @@ north band above them.*
 Figures are from the runs named, recorded in [runs/](runs/README.rst). The sign-off figures of the last whole runs
 of both levels are in [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`, runs p19 and t11).
 Bench, mutant and coverage figures are from the CI dry run of `.ci/run` in a clean clone with an empty HOME
-(CIDRY_COMMIT, 10 steps passed in CIDRY_TIME) and from the sign-off runs of p19 and t11. The layout figures come
+(ff7933d, 10 steps passed in 10.5 minutes) and from the sign-off runs of p19 and t11. The layout figures come
 from p19 (1cb0116), t10 (b0a77f7) and t11 (3d77774, signed off with the configuration of 6a4cef0). Nothing is
 signed off. The probe's run (p19) failed on clock pin slew, a miss that is now pending, and the top's run (t11)
 is OPEN, with every miss in [signoff/pending](signoff/pending).
