@@ -96,15 +96,15 @@ the hierarchy. Nothing passes sign-off yet.
   1,505.952 x 102.87 um.
 - b0 is placed in the frozen a0 outline (47.8%) with the same outline and pins; it is not routed, so the
   comparison of both revisions on routed databases is not done.
-- Mutant survivors in the probe's draw (p19): 19 (the REQ_SEEN interval count's bit 30 stuck at 0) and 106
-  (`~count_enable` stuck at 1 in the histogram's soft read). No bench that the sign-off command accepts can kill
-  them:
+- Mutant survivors in the probe's draw (p19): 19 (`u_counter.interval_next[30]` stuck at 0, bit 30 of an
+  interval count) and 107 (`~count_enable` stuck at 1 in the histogram's soft read, numbered 106 in p16's
+  draw). No bench that the sign-off command accepts can kill them:
   - 19 needs an interval of 2^30 events, one a cycle at most, about 13 hours of simulation at the bench's 23,000
     cycles a second. No register loads the interval counts (INTERVAL and clear_counters restart them at 0), the
     command rejects a bench that reaches into the design, and its mutants run a flattened netlist in which those
     registers have no name. The same case with bit 16 stuck at 0 fails the bench, so the counts are checked at
     full width.
-  - 106 changes only a bin read issued one to three cycles after the CTRL write that stops counting, before that
+  - 107 changes only a bin read issued one to three cycles after the CTRL write that stops counting, before that
     write is acknowledged, and the configuration bus allows one access at a time. A side-by-side probe bench of
     the real and the mutated RTL (outside the repository) showed the difference only for such reads. A read issued
     in the acknowledge cycle samples the fresh word with no cycle to spare; the specification does not say how soon
