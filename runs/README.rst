@@ -224,6 +224,16 @@ figures use the flow's estimated parasitics, global route figures the global rou
      -
      - 1,230,500 at 80% of the first iteration
      - 90 hold buffers added
+   * - p19x
+     - p19's routed database, a session of the hold ECO with no edits
+     - ntm_probe a0
+     - first detailed route iteration, stopped
+     -
+     -
+     -
+     -
+     - 148 at 90% of the first iteration
+     - no cell added
    * - b2
      - 45347c3, REV=b0
      - ntm_probe b0
@@ -349,4 +359,4 @@ figures use the flow's estimated parasitics, global route figures the global rou
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
 (p10, p11 and p12), ``t3_top.rst`` (t3, t4 and t5), ``p13_probe.rst`` (p13 to p16), ``t6_top.rst`` (t6 and t7),
-``p19_probe.rst`` (p17 to p19e), ``t8_top.rst`` (t8 to t11).
+``p19_probe.rst`` (p17 to p19x), ``t8_top.rst`` (t8 to t11).

@@ -99,3 +99,9 @@ p19e took p19's routed database into the hold ECO stage (3 ps margin). The repai
 had (526,267 at half), and it was stopped. The ECO stage now also moves register clock pins over a slew bound to
 the nearest other leaf of their tree. On p19's database that picks exactly the three histogram registers, but the
 stage has not run through, so p19's hold and clock slew misses stay open.
+
+p19x ran the same session on p19's routed database with no edits (fillers removed, with and without the
+incremental global route around nothing, 4 threads). Its first detailed route iteration stood at 148 violations
+at 90%, against 1,230,500 at 80% in p19e, so the blow-up comes with the 90 buffers and their 180 reopened nets,
+not with the session. The repair resized no cell. Its endpoints were mostly the trace RAMs' write data and the tap
+registers, not the scan inputs that sign-off lists, so the ECO's own hold view differs from sign-off's as well.
