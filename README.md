@@ -74,7 +74,8 @@ the hierarchy. Nothing passes sign-off yet.
   across the tracker's register file: hold -21.9 ps at FF on 75 endpoints, nearly all scan inputs of the histogram
   statistics behind a late clock gate branch, and three histogram registers at 105.0 ps of clock pin slew at TT
   on a leaf driven from the far side of that file. The hold ECO stage on the routed database does not run through
-  yet: its detailed route reported 1,230,500 violations at 80% of its first iteration (p19e), as in p8. Its new
+  yet: its detailed route reported 1,230,500 violations at 80% of its first iteration (p19e), as in p8, while the
+  same session with no edits stood at 148 (p19x), so the blow-up comes with the added buffers. Its new
   clock pin step moves exactly those three registers to nearer leaves on p19's database, but the stage has not
   been run whole.
 - Top. t11 (3d77774 with p19's routed views) is the top's routed database, GDS and whole sign-off run (drc
