@@ -88,6 +88,8 @@ export PRE_RESIZE_TCL = $(NTM_FLOW)/lanes.tcl
 export SKIP_BUFFER_REMOVAL = 1
 export NTM_LANE_BUFFER = BUFx6f_ASAP7_75t_L
 export NTM_LANE_MARGIN = 2.0
+# Probe pins whose broadcast nets keep the north band's repeaters, on M4 and M5 as the plan has it
+export NTM_LANE_BAND_PINS = scan_en test_mode
 # The lanes stay out of the probes' top 15 um, which carries the inner probes' own nets into the top region
 # (172 from each north edge, besides the band's broadcast drops). At 30 um (run t7) the 800 lanes of a side
 # filled about 95% of the M6 tracks left to them, and the global router took lanes into the bands on M2
@@ -101,12 +103,13 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement 60
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(NTM_FLOW)/cts_nets.tcl
-# Skews at SS of the probe links' port registers against the probes' registers (link_registers.tcl). In run
-# t11 the configuration bus and the timestamp reached the farthest probe 238 ps late. The early registers may
-# lead by the probe's hold time at its pins less their own clock-to-output at FF, about 110 ps there and 200 ps
-# at SS, before the nearest probes need hold buffers. The drain words came from the farthest probe 241 ps
-# late through the arbiter's select; with the top's input registers at the pins they need no late skew.
-export NTM_EARLY_SKEW = 200
+# Skews at SS of the probe links' port registers against the probes' registers (link_registers.tcl). Runs
+# t12 and t13 clocked the registers that drive the probes 200 ps early, which breaks the plan's 100 ps skew
+# across the hierarchy (267 ps flat at SS in t13). The broadcast nets now run in lanes (lanes.tcl), about
+# 550 ps faster to the farthest probe than t13's band repeaters, which leaves them about 230 ps at zero skew
+# by t13's path, so both classes stay with the probes' registers. The drain words reach the top's input
+# registers at the pins without late skew since t13.
+export NTM_EARLY_SKEW = 0
 export NTM_LATE_SKEW = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NTM_FLOW)/post_cts.tcl

@@ -4,6 +4,11 @@
 # over the probes' height, so each net runs straight on M6 at its lane from channel to channel. With the
 # repeaters in the north band (run t3) every such net ran along the probes' north edge, and global
 # routing overflowed there on M6 by three times the capacity, in every iteration.
+# A broadcast net (configuration bus, timestamp, probe reset, freeze) runs the same way, as one chain
+# per side from the top region outwards, with a repeater in each channel and each probe's pin on the
+# segment that passes over it. With repair_design's repeaters in the north band (run t13) these nets
+# took M4 and M2 in the band, about 210 ps for each 200 um at SS, and the configuration bus reached
+# the farthest probe 181 ps late even with its registers clocked early.
 source $::env(NTM_ROOT)/flow/ntm_top/strip.tcl
 source $::env(NTM_ROOT)/flow/common/floorplan_util.tcl
 
@@ -48,9 +53,11 @@ set lane_low [expr {[$probe_box yMin] + [$block micronsToDbu $::env(NTM_LANE_MAR
 set lane_high [expr {[$probe_box yMax] - [$block micronsToDbu $::env(NTM_LANE_TOP_KEEP)]}]
 
 # NETS
-# A net takes lanes when exactly one probe pin is on it and every other pin is in the top region. The
-# broadcast nets reach all probes and keep the band's repeaters.
+# A net takes lanes when exactly one probe pin is on it and every other pin is in the top region. A
+# net with the probe pins that NTM_LANE_BAND_PINS names (scan enable, test mode) keeps the band's
+# repeaters on M4 and M5, where the plan puts the slow nets.
 set lanes {west {} east {}}
+set broadcasts 0
 set probe_index [dict create]
 foreach entry $probes index {0 1 2 3 4 5 6 7} {
   dict set probe_index [[lindex $entry 1] getName] $index
@@ -74,7 +81,43 @@ foreach net [$block getNets] {
       incr outside
     }
   }
-  if {[llength $probe_terms] != 1 || $others == 0 || $outside || [llength [$net getBTerms]]} {
+  if {[llength $probe_terms] == 0 || $others == 0 || $outside || [llength [$net getBTerms]]} {
+    continue
+  }
+  if {[llength $probe_terms] > 1} {
+    # A broadcast: one chain per side, from the top region to the farthest probe on its pins
+    set pin [regsub {\[[0-9]+\]$} [[[lindex $probe_terms 0] getMTerm] getName] {}]
+    if {$pin in $::env(NTM_LANE_BAND_PINS)} {
+      continue
+    }
+    set by_index [dict create]
+    foreach iterm $probe_terms {
+      if {![$iterm isInputSignal]} {
+        utl::error FLW 981 "Net [$net getName] reaches several probes and is driven by one"
+      }
+      dict set by_index [dict get $probe_index [[$iterm getInst] getName]] $iterm
+    }
+    lassign [[lindex $probe_terms 0] getAvgXY] found pin_x
+    set pin_x [expr {$pin_x - [[[[lindex $probe_terms 0] getInst] getBBox] xMin]}]
+    foreach side {west east} {
+      set side_terms [dict filter $by_index script {index iterm} {
+        expr {$side eq "west" ? $index < 4 : $index >= 4}
+      }]
+      if {![dict size $side_terms]} {
+        continue
+      }
+      set far [expr {$side eq "west" ? [tcl::mathfunc::min {*}[dict keys $side_terms]] : [tcl::mathfunc::max {*}[dict keys $side_terms]]}]
+      set crossed {}
+      foreach channel [lsort -integer [dict keys $channels]] {
+        if {($side eq "west" && $channel > $far && $channel < 4) || ($side eq "east" && $channel <= $far && $channel > 4)} {
+          lappend crossed $channel
+        }
+      }
+      if {[llength $crossed]} {
+        dict lappend lanes $side [list 8 $pin_x $net $side_terms $crossed]
+        incr broadcasts
+      }
+    }
     continue
   }
   set iterm [lindex $probe_terms 0]
@@ -112,6 +155,36 @@ foreach side {west east} {
     set y [expr {$lane_low + int(($lane + 0.5) * $step)}]
     set y [expr {$y - $y % $row_height}]
     incr lane
+    if {$index == 8} {
+      # Broadcast: channels from the top region outwards. Past channel k lies probe k-1 on the west
+      # side and probe k on the east, and its pin moves to the segment after that channel.
+      set previous $net
+      foreach channel [expr {$side eq "west" ? [lreverse $crossed] : $crossed}] {
+        lassign [dict get $channels $channel] row_west row_east
+        set buffer [odb::dbInst_create $block $master "lane_buf_${channel}_[incr added]"]
+        $buffer setLocation [expr {($row_west + $row_east - [$master getWidth]) / 2}] $y
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block "lane_[$net getName]_$channel"]
+        if {$next eq "NULL"} {
+          utl::error FLW 982 "Lane net for [$net getName] in channel $channel exists already"
+        }
+        foreach buffer_iterm [$buffer getITerms] {
+          if {[$buffer_iterm isInputSignal]} {
+            $buffer_iterm connect $previous
+          } elseif {[$buffer_iterm isOutputSignal]} {
+            $buffer_iterm connect $next
+          }
+        }
+        set beyond [expr {$side eq "west" ? $channel - 1 : $channel}]
+        if {[dict exists $iterm $beyond]} {
+          set probe_iterm [dict get $iterm $beyond]
+          $probe_iterm disconnect
+          $probe_iterm connect $next
+        }
+        set previous $next
+      }
+      continue
+    }
     # Channels in the order the signal passes them
     set from_probe [$iterm isOutputSignal]
     set towards_region [expr {$side eq "west" ? $crossed : [lreverse $crossed]}]
@@ -147,5 +220,5 @@ foreach side {west east} {
   utl::info FLW 978 "$side side: $count nets in lanes from [format %.2f [$block dbuToMicrons $lane_low]] to\
     [format %.2f [$block dbuToMicrons $lane_high]] um, [format %.3f [$block dbuToMicrons $step]] um apart"
 }
-utl::info FLW 979 "$added lane repeaters in [dict size $channels] channels"
+utl::info FLW 979 "$added lane repeaters in [dict size $channels] channels, $broadcasts broadcast chains among the lanes"
 global_connect

@@ -68,6 +68,9 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PROBES
-# The top's M6 straps land on the probe's M5 supply pins
-define_pdn_grid -name probes -voltage_domains CORE -macro -cells ntm_probe -halo {0.27 0.27 0.27 0.27}
+# The top's M6 straps land on the probe's M5 supply pins. The halo keeps the top's straps out of the
+# channels' edges only: with 0.27 um above and below as well, the bands' M5 straps began one row away
+# from the probes, and the VSS rail at that row's edge reached its straps only through the top region
+# and the channels, 50 um and more of M2 (run t13: VSS drop 5.60% at x 830 um in the north band).
+define_pdn_grid -name probes -voltage_domains CORE -macro -cells ntm_probe -halo {0.27 0 0.27 0}
 add_pdn_connect -grid probes -layers {M5 M6}
