@@ -174,8 +174,10 @@ then stood, and the outcome column says what it showed.
        balanced to the probes' at SS behind delay buffers only and came out 90 ps early at FF, so the tap inputs
        missed hold.
      - The top takes the drain words and the read data in input registers at the probe pins (one cycle more in
-       the credit loop, 13 credits). The registers that drive the probes are clocked 200 ps early at SS, the
-       probes' reset from a copy of the top's reset register. The top's registers take the clock through a
-       branch of the spine's own make. The early registers break the 100 ps skew target by design, which is
-       listed as a miss.
+       the credit loop, 13 credits), and the probes' reset from a copy of the top's reset register. The top's
+       registers take the clock through a branch of the spine's own make. Runs t12 and t13 clocked the registers
+       that drive the probes 200 ps early, which broke the 100 ps skew target (267 ps at SS) and still left the
+       configuration bus 181 ps late on band repeaters that ran on M4 and M2. The broadcast nets now run in
+       lanes with a repeater in each channel, like the point-to-point nets, and every link register stays with
+       the probes' registers.
      - ``workload`` at 13 and at 12 credits; the top's sign-off timing; flat timing across the hierarchy

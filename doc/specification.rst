@@ -792,12 +792,17 @@ ends of each hop lie at the north edge, and global routing kept the M6 runs ther
 the top 15 um of the probes was about three times the capacity, and extra iterations did not move it. Each net
 between one probe and the top region that passes another probe therefore takes a lane, a height of its own over
 the probes, and a repeater at that height in each channel it crosses. The channels keep rows 2.8 um wide between
-the probes' halos for these repeaters. On each side the 504 nets of the three outer probes take lanes from 5.8 to
-69.1 um above the die's south edge, 0.126 um apart (about 2 M6 tracks), in 2,016 repeaters in all. The
-broadcast nets (ts_count, cfg_write, cfg_addr and cfg_wdata) and the nets of the probes next to the top region
-keep their repeaters in the north band and the top 30 um of the probes. Each inner probe brings 172 nets of its
-own into the top region from its north edge, and with only the top 12 um (187 M6 tracks less the straps) kept
-for them, run t6's global route kept 3,942 overflow there.
+the probes' halos for these repeaters. On each side the 504 nets of the three outer probes take lanes from 5.8
+to 84.1 um above the die's south edge, in 2,016 repeaters in all. The broadcast nets (ts_count, cfg_write,
+cfg_addr, cfg_wdata, trig_freeze and the probes' reset) run the same way, one chain a side from the top region
+outwards with a repeater in each channel, and each probe's pin on the segment that passes over it: 93 chains a
+side above the other lanes, which brings each side to 597 lanes 0.131 um apart (about 2 M6 tracks) and 2,574
+repeaters. With repair_design's repeaters in the north band instead (run t13) the configuration bus ran on M4
+and M2 in the band, about 210 ps for each 200 um at SS, and reached u_probe_7 890 ps after its driver. Scan
+enable and test mode keep the band's repeaters, on M4 and M5. The nets of the probes next to the top region keep
+the top 15 um of the probes. Each inner probe brings 172 nets of its own into the top region from its north
+edge, and with only the top 12 um (187 M6 tracks less the straps) kept for them, run t6's global route kept
+3,942 overflow there.
 
 Clocking of the probe links
 ---------------------------
@@ -808,27 +813,26 @@ probe's insertion delay. The spine's delay is mostly wire and the delay buffers'
 alone the top's registers were level with the probes' at SS and 90 ps early at FF (run t11), and the tap inputs
 missed hold by that much.
 
-The nets between the top region and the outer probes run up to about 660 um, and in run t11 they took most of a
+The nets between the top region and the outer probes run up to about 660 um. In run t11 they took most of a
 period by themselves: the configuration bus and the timestamp reached u_probe_7 238 ps late at SS, and the drain
 words of u_probe_0 arrived 241 ps late through the arbiter's select. The top therefore takes every probe output
-in an input register at the probe pins ("Trace output and credits"), and the registers that drive probe inputs
-through buffers only (the configuration bus, the timestamp, the grants and the probes' copy of the reset
-register) are clocked 200 ps at SS before the probes' registers. A register that also drives more than 64 pins
-inside the top stays with the others, since its early launch would need hold delay at each of them. The registers
-behind a clock gate go with it. The early skew is bounded by hold at the nearest probes, whose pins need their
-data about 160 ps after the pin's clock at FF. The flow can also clock the input registers late, by a second
-skew that is 0 now.
+in an input register at the probe pins ("Trace output and credits"), and the probes' reset comes from a copy of
+the top's reset register that drives the probes only.
+
+Runs t12 and t13 also clocked the registers that drive probe inputs 200 ps before the probes' registers. That
+broke the 100 ps skew target across the hierarchy (267 ps at SS in run t13) and still left the configuration bus
+181 ps late, because its band repeaters ran on M4 and M2. With the broadcast nets in lanes the flow keeps every
+register with the probes' (NTM_EARLY_SKEW and NTM_LATE_SKEW are 0). The flow can still clock a class of link
+registers early or late: a register that drives probe inputs through buffers only, or one that a probe output
+reaches through logic. A register that also drives more than 64 pins inside the top stays with the others in
+either case, and the registers behind a clock gate go with it. An early skew is bounded by hold at the nearest
+probes, whose pins need their data about 160 ps after the pin's clock at FF.
 
 The port budgets count from the mean arrival of all the top's registers, and the port registers must lie within
 30 ps of it. The top's other registers therefore stand where that mean falls on them, weighted by the count of
 early and late registers, and at least 15 ps after the probes' registers. The frozen state of the cross-triggers
-is reached from both sides and stays with them. Paths inside the top between the classes gain or lose the skew,
-and the tree's hold repair covers the losses. Each top scan chain takes its late flops first and its early flops
+is reached from both sides and stays with them. Each top scan chain takes its late flops first and its early flops
 last, so that every step between classes goes to an earlier clock.
-
-The early registers are not balanced sinks, so the noc_clk skew across the hierarchy exceeds its 100 ps target
-by design (267 ps at SS in run t13). Closing the links without them takes a pipeline register half-way along each
-link, in the band above the probes, which the floorplan does not provide for.
 
 IR drop
 -------
@@ -841,3 +845,9 @@ top's IR run therefore loads each ntm_probe instance with the total power of the
 run, drawn at the instance's M5 supply pins. signoff takes that figure from the probe's own run, so the probe is
 signed off first, and without its run the top's IR check cannot run and fails. A run with the top's own 19,000
 cells alone would pass easily and show nothing of the drop that the probes cause.
+
+Every row rail of the top reaches an M5 strap within its own band, channel or top region. The bands' M5 straps
+run from the first rail above or below the probe's edge: with a supply halo of 0.27 um above and below the probes
+they began one row further out, and the VSS rail of the rows next to the probes reached its straps only through
+the top region and the channels, along 50 um and more of M2 (run t13: VSS drop 5.60% at x 830 um in the north
+band, against 1.5%). The VDD rail on the probes' edge itself still has no strap in the bands.
