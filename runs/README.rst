@@ -425,9 +425,29 @@ figures use the flow's estimated parasitics, global route figures the global rou
      -
      - not routed
      - branch ends 39.2 um west of the root; early registers 206 ps before the probes' at SS, 112 ps at FF
+   * - t15 (global route)
+     - 2aafa0a's flow on t15's tree, p21's routed views, 6 threads
+     - ntm_top a0
+     - global route; setup repair stopped after 70 minutes
+     - -122.2 at global route after 70 minutes of repair (-399.0 before, 101 endpoints)
+     - -7,768.8 at global route before repair
+     - -129.6 at global route before repair
+     - 15
+     - not routed
+     - superseded by t16
+   * - t16
+     - 0cf8cda, p21's routed views, 6 threads
+     - ntm_top a0
+     - detailed route (8 iterations), GDS, whole sign-off (OPEN: every miss pending)
+     - -119.5 (sign-off, SS, 102 endpoints); +4.4 after the repair at global route; +23.2 after the tree
+     - -3,731 (sign-off, SS)
+     - -56.3 (sign-off, FF, 113 endpoints); -12.8 at global route (330 hold buffers there); 225 hold buffers in the tree
+     - 0 (5 gcells after the incremental route of the hold repair)
+     - 2,733 at the end (sign-off: 2,799 rule violations)
+     - broadcast nets in lanes, link registers at zero skew, probes' supply halo 0 above and below
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
 (p10, p11 and p12), ``t3_top.rst`` (t3, t4 and t5), ``p13_probe.rst`` (p13 to p16), ``t6_top.rst`` (t6 and t7),
 ``p19_probe.rst`` (p17 to p19x), ``t8_top.rst`` (t8 to t11), ``p20_probe.rst`` (p20a, p20b and p21),
-``t12_top.rst`` (t12 to t15).
+``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16).

@@ -15,16 +15,16 @@ ntm_probe-a0,timed_endpoints,27306
 ntm_probe-a0,wire_length_um,278094
 ntm_top-a0,bench_tap_flits_per_cycle,2
 ntm_top-a0,bench_trace_flits_per_cycle,1
-ntm_top-a0,cell_area_um2,3129.98
+ntm_top-a0,cell_area_um2,3068.22
 ntm_top-a0,core_area_um2,154917
 ntm_top-a0,die_area_um2,154917
 ntm_top-a0,excepted_endpoints,476
 ntm_top-a0,exceptions,12
-ntm_top-a0,hold_slack_ns,-0.02887
+ntm_top-a0,hold_slack_ns,-0.056287
 ntm_top-a0,max_delays_ns,0.9375
 ntm_top-a0,period_ns,0.9375
-ntm_top-a0,power_mw,401.708
-ntm_top-a0,setup_slack_ns,-0.181329
+ntm_top-a0,power_mw,403.789
+ntm_top-a0,setup_slack_ns,-0.11949
 ntm_top-a0,synth_cells,7869
 ntm_top-a0,timed_endpoints,22990
-ntm_top-a0,wire_length_um,1.03119e+06
+ntm_top-a0,wire_length_um,985147

@@ -14,26 +14,26 @@ response's payload in its trace record.
 the trace buffers at the west and east edges, the register files north of center with a 4.32 um routing channel
 above them, the tap registers along the south edge.*
 
-![ntm_top routed, run t13](runs/t13_top_routed.png)
+![ntm_top routed, run t16](runs/t16_top_routed.png)
 
-*The strip after detailed routing (run t13, 1,505.95 x 102.87 um): eight probes around the top region, with the
+*The strip after detailed routing (run t16, 1,505.95 x 102.87 um): eight probes around the top region, with the
 north band above them.*
 
 ## Targets and results
 
 Figures are from the runs named, recorded in [runs/](runs/README.rst). The sign-off figures of the last whole runs
-of both levels are in [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`, runs s21 and t13).
-Mutant and coverage figures are from the CI dry run of `.ci/run` of 54418b3 in a clean clone with an empty HOME
-(10 steps passed in 13.5 minutes). The probe's figures come from p21 (13de399, signed off in run s21 from the
-sources of 62efd40) and the top's from t13 (852effc, on p19's routed views). The a0 probe is signed off; the top
+of both levels are in [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`, runs s21 and t16).
+Mutant and coverage figures are from the CI dry run of `.ci/run` of 5b5e1a6 in a clean clone with an empty HOME
+(10 steps passed in 13.2 minutes; the RTL and bench are those of 54418b3's run, which gave the same figures). The probe's figures come from p21 (13de399, signed off in run s21 from the
+sources of 62efd40) and the top's from t16 (0cf8cda, on p21's routed views). The a0 probe is signed off; the top
 is OPEN, with every miss in [signoff/pending](signoff/pending).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | bench_tap_flits_per_cycle | 2.0 | 2.0 | bench, workload run |
 | bench_trace_flits_per_cycle | 1.0 at the minimum credit count (13) | 1.0 at 13 credits; 0.9233 at 12, as the loop of 13 cycles gives | bench, workload run |
-| mutants | 26 of 30, 14 of 20 | top: 30 of 30, 20 of 20; probe: 29 of 30, 19 of 20 (survivors listed below) | CI dry run of 54418b3; p21 and s21 sign-off |
-| coverage | 90% of lines and branches | 100% of lines and 99.457% of branches (366 of 368), with four points listed as left out | CI dry run of 54418b3 |
+| mutants | 26 of 30, 14 of 20 | top: 30 of 30, 20 of 20; probe: 29 of 30, 19 of 20 (survivors listed below) | CI dry run of 5b5e1a6; p21 and s21 sign-off |
+| coverage | 90% of lines and branches | 100% of lines and 99.457% of branches (366 of 368), with four points listed as left out | CI dry run of 5b5e1a6 |
 | trigger to freeze | 8 noc_clk cycles | last RAM write in T8 at the latest, 72 freezes | `make freeze-ram` |
 | window statistics | exact against a cycle model | 15,470 binned results, carries, saturation, wraps and clears | `make histogram-stats` |
 | probe size | about 24,000 cells | 27,943 cells at WINDOWS 2, flat | p21 synthesis |
@@ -45,56 +45,55 @@ is OPEN, with every miss in [signoff/pending](signoff/pending).
 | noc_clk skew in the probe | 5% of the period at port registers | port skew 19.7 ps against 46.9 ps; clock skew 56.9 ps; clock pin slew 23.5 ps at TT against 60 ps | p21, sign-off |
 | scan shift | every chain | four chains of 1,628 and 1,629 flops, no mismatch on the routed netlist | p21 |
 | probe power and IR drop | 1.5% per level | 49.6 mW; IR drop 0.64% (VDD) and 0.57% (VSS) | p21, sign-off |
-| SLVT share | at most 35% of cells | probe 6.0%, top 10.8% | p21; t13, `scripts/vt_mix.py` |
+| SLVT share | at most 35% of cells | probe 6.0%, top 10.6% | p21; t16, `scripts/vt_mix.py` |
 | b0 utilization in the a0 outline | at most 56% | 47.8% placed (28,925 cells, +6.1%) | b2 |
 | a0 and b0 outline and pins | identical | outline and 893 pins identical after placement | b2, `compare_revisions.py` |
-| top size (own logic) | about 12,000 cells | 7,869 cells synthesized, with 1,296 input registers; 8,833 cells in the top region after routing, with port buffers and lane repeaters in the bands and channels | t13 sign-off, `scripts/channels.py` |
-| strip and channels | channels at most 12 um | 1,505.95 x 102.87 um, 14.6 to 1; channels 6.048 um between probes | t13, `scripts/channels.py` |
-| noc_clk spine to the probes | | 291.0 to 295.0 ps at SS after the tree (estimate); 327.2 ps (u_probe_7) to 423.0 ps (u_probe_0) at SS after routing | t13 |
-| noc_clk insertion delay (mean register arrival) | stated for integration | probe registers 603.5 ps, top's mean 604.8 ps at SS; 401.4 and 421.1 ps at FF | t13, estimate after the tree on p19's views |
-| top global route | no overflow | 53 after 15 iterations (t11: 332) | t13 |
-| M6 at the top region's edges | DR-11 | 697 and 631 guides cross the west and east edges, 50% and 45% of the free tracks over the probes | t13 |
-| top detailed route | no violation | 640 violations after 8 iterations (t11: 2,350) | t13 |
-| top routed timing | setup at SS, hold at SS and FF | setup -181.3 ps at SS on 131 endpoints (configuration write data into u_probe_7, drain words of u_probe_0); hold -28.9 ps at FF on 130 endpoints (u_probe_4 into the input registers) | t13, sign-off |
-| noc_clk skew across the hierarchy | 100 ps | 267.0 ps at SS and 168.9 ps at FF over 54,698 register pins, from the early registers (550.9 ps at SS) to the arbiter's flit registers (817.9 ps); flat setup -297.9 ps at SS (configuration write data into u_probe_7) and -20.9 ps at FF, hold -61.2 ps at SS and -71.4 ps at FF; t11 had 138.7 ps | t13 with p19's netlist, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (28 checks); top a0: OPEN, every miss pending (22 checks pass; routing, drc, lvs, slack, electrical, ir and levels open) | s21; t13; [signoff/pending](signoff/pending) |
+| top size (own logic) | about 12,000 cells | 7,869 cells synthesized, with 1,296 input registers; 7,943 cells in the top region after placement, with port buffers and 2,574 lane repeaters in the bands and channels | t16 sign-off, `scripts/channels.py` |
+| strip and channels | channels at most 12 um | 1,505.95 x 102.87 um, 14.6 to 1; channels 6.048 um between probes | t16, `scripts/channels.py` |
+| noc_clk spine to the probes | | 291.0 to 295.0 ps at SS after the tree (estimate); 313.9 ps (u_probe_7) to 399.7 ps (u_probe_0) at SS after routing | t16 |
+| noc_clk insertion delay (register arrival) | stated for integration | after the tree, probe registers 562.9 ps and the top's 549.8 to 585.2 ps at SS (370.4 and 380.0 to 398.9 ps at FF); after routing, all registers 563.4 to 767.4 ps at SS and 391.8 to 557.0 ps at FF | t16 |
+| top global route | no overflow | 0 after 15 iterations (t13: 53) | t16 |
+| M6 at the top region's edges | DR-11 | 619 and 599 guides cross the west and east edges, 43% and 42% of the free tracks over the probes | t16 |
+| top detailed route | no violation | 2,733 violations after 8 iterations (t13: 640) | t16 |
+| top routed timing | setup at SS, hold at SS and FF | setup -119.5 ps at SS on 102 endpoints (configuration write data and timestamp into u_probe_7 and u_probe_0, drain words of u_probe_0); hold -56.3 ps at FF on 113 endpoints (u_probe_4 into the input registers) | t16, sign-off |
+| top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% (t13: VSS 5.60%) | t16, sign-off |
+| noc_clk skew across the hierarchy | 100 ps | 204.0 ps at SS and 165.1 ps at FF over 54,698 register pins, from u_probe_7's registers (563.4 ps at SS) to the arbiter's (767.4 ps); flat setup -217.0 ps at SS and +83.8 ps at FF, hold -67.0 ps at SS and -82.0 ps at FF; t13 had 267.0 ps with the early registers | t16 with p21's netlist, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (28 checks); top a0: 22 checks pass, routing, drc, lvs, slack and electrical open and pending; the run ended FAIL only on the ir and levels rows, which no longer fail and are removed | s21; t16; [signoff/pending](signoff/pending) |
 
 ## Status
 
-Issue 3 (first full pass) is open. Closed before it: the trial netlist at full size, and the second review's
-cases (design review DR-12 to DR-16).
+Closed: the trial netlist at full size; the second review's cases (design review DR-12 to DR-16); the first full
+pass (scan, clock trees, routing, GDS and sign-off at both levels, flat timing, the b0 trial, RTL freeze). Open:
+the top's sign-off misses, each in signoff/pending, and the revision comparison on routed databases.
 
-Both levels have a routed database, a GDS and a whole sign-off run, and flat timing has been measured across the
-hierarchy. The a0 probe is signed off (run s21, SIGNOFF PASS); the top is OPEN.
+Both levels have a routed database, a GDS and a whole sign-off run, and flat timing and skew are measured across
+the hierarchy. The a0 probe is signed off (run s21, SIGNOFF PASS); the top is not (run t16, five checks open).
 
+- RTL freeze. The RTL is frozen at its state since 0524d00 (the last change to rtl/, the probes' reset copy).
+  The top's remaining misses trace to the clock tree, the spine and the routing (run t16), and none of them asks
+  for an RTL change. The bench, the flow and the documents go on changing; an RTL change from here on is an ECO.
 - Probe. p21 (13de399) keeps every clock tree net on one side of each register file: a step after the tree moves a
   register across a macro to a leaf on its own side and copies any other driver to the far side. The tree's
-  branch across the tracker's register file was the cause of both of p19's misses. In p21's whole sign-off run,
-  setup is +10.6 ps after the Vt ECO, hold +4.4 ps and every clock pin within its slew limit, and it failed only
-  because the two pending rows were still there. Detailed routing ends clean, utilization is 50.83% and SLVT 6.0%.
-  Run s21 signed p21's routed probe off again in one whole run from the sources of 62efd40, with the rows gone:
-  SIGNOFF PASS ntm_probe-a0, 28 checks passed and none failed (frozen, antenna, rebuilt, levels, faults and
-  record do not apply). The a0 probe is signed off.
-- Top. The top's registers now take the clock through a branch of the spine's own make, so that they follow the
-  probes' registers from SS to FF (t11: level at SS, 90 ps early at FF). The top takes the probes' drain words and
-  read data in input registers at the probe pins, which adds a cycle to the credit loop (13 credits), and the
-  registers that drive the probes (configuration bus, timestamp, grants and a copy of the reset register for the
-  probes) are clocked 200 ps early. In t13 (852effc, on p19's views) global routing overflows by 53 (t11: 332),
-  detailed routing leaves 640 violations (t11: 2,350), setup is -181.3 ps at SS (t11: -240.7 ps) and hold
-  -28.9 ps at FF (t11: -79.3 ps at the tap inputs, which now pass). Two estimates of the tree step were off after
-  routing: the early registers stood 84 ps before the probes' registers instead of 200 ps, and the west half of
-  the spine, which the folded branch follows along the band, reached its probes 96 ps after the east half. The
-  remaining routing violations, LVS shorts and drc markers lie over the inner probes' top 15 um, and the VSS drop
-  is 5.6% at one buffer in the north band beside the top region. t14 (54418b3, on p21's views, with hold repair
-  at global route) reached detailed routing and was stopped with the session; at global route it overflowed by
-  21 but kept -73.3 ps of setup. t15 checks the fix of both tree estimates through the tree (the branch folded
-  back at the root, the class roots fixed in the spine row); it has not been routed.
-- The early registers break the 100 ps skew target across the hierarchy by design. Closing the links without
-  them takes a pipeline register half-way along each link, in the band above the probes, which the floorplan does
-  not provide for. This is the open design decision of this pass, listed in signoff/pending and in design review
-  DR-17.
-- RTL freeze is not stated: the top's RTL changed in this pass (input registers, the probes' reset copy), and the
-  top has not had a routed sign-off without a miss.
+  branch across the tracker's register file was the cause of both of p19's misses. Run s21 signed p21's routed
+  probe off in one whole run from the sources of 62efd40: SIGNOFF PASS ntm_probe-a0, 28 checks passed and none
+  failed (frozen, antenna, rebuilt, levels, faults and record do not apply). Setup is +10.6 ps after the Vt ECO,
+  hold +4.4 ps, utilization 50.83% and SLVT 6.0%.
+- Top. The top takes the probes' drain words and read data in input registers at the probe pins (13 credits in
+  the credit loop) and the probes' reset from a copy of the reset register. In t12 and t13 the registers that
+  drive the probes were clocked 200 ps early, which broke the 100 ps skew target and still left the configuration
+  bus 181 ps late, since its band repeaters ran on M4 and M2. In t16 (0cf8cda) the broadcast nets run in lanes
+  over the probes like the point-to-point nets, one chain a side with a repeater in each channel, every link
+  register is balanced with the probes' registers, and the bands' M5 straps reach the rail next to the probes.
+  Global routing ends without overflow (t13: 53), setup is -119.5 ps at SS (t13: -181.3 ps), the VSS drop 1.04%
+  (t13: 5.60%, now passing), and the skew across the hierarchy 204.0 ps at SS (t13: 267.0 ps). The top now reads
+  p21's signed-off probe, so its levels check passes. Hold is -56.3 ps at FF, and detailed routing leaves 2,733
+  violations (t13: 640), over the inner probes' north edges and the broadcast chains' first segments, with 68
+  LVS shorts and 523 drc markers.
+- Why the top's timing and skew miss (run record t16): after routing the branch to the top's registers runs 70 to
+  160 ps later than the tree step estimated, the west half of the spine reaches u_probe_0 86 ps after the east
+  half reaches u_probe_7, and some of u_probe_0's lanes leave M6 for the south band. By t16's extracted paths the
+  worst outbound and inbound links would pass by about 40 and 160 ps once these are level. These are the next
+  steps, on the frozen outline and RTL.
 - The final outlines stand: probe die 177.552 x 95.31 um, core 177.552 x 94.77 um; top die and core
   1,505.952 x 102.87 um.
 - b0 is placed in the frozen a0 outline (47.8%) with the same outline and pins; it is not routed, so the
