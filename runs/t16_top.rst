@@ -136,3 +136,9 @@ registers).
 
 Own scripts on t16: ``vt_mix.py`` on the routed top, SLVT 10.6% of 18,906 cells (PASS); ``channels.py`` on the
 placed top, channels 6.048 um, the top region 45.792 um between the halos with 7,943 cells (PASS).
+
+Scan shift through every chain of the routed netlists (``make check-scan-top``: t16's routed top with p21's routed
+probe netlist in each instance, Icarus, 10.8 minutes): 36 chains, 32 of them through one chain of one probe each
+(1,628 and 1,629 flops) and the top's own four (851, 851 and 852 noc_clk flops and 138 fabric_clk flops),
+SCAN SHIFT PASS with no mismatch. The probe alone on p21 passes as before after the script took the top's case
+in (four chains, 1.0 minute).

@@ -24,10 +24,10 @@ export FLAT_TOP_NETLIST ?= $(CHECK_SIGNOFF_TOP)/layout/final.v
 export FLAT_PROBE_NETLIST ?= $(CHECK_SIGNOFF_PROBE)/layout/final.v
 export FLAT_SDC ?= constraints/ntm_top_func.sdc
 
-.PHONY: checks check-reset check-vt check-utilization check-channels check-scan check-flat-timing \
+.PHONY: checks check-reset check-vt check-utilization check-channels check-scan check-scan-top check-flat-timing \
 	check-revisions checks-bad
 
-checks: check-reset check-vt check-utilization check-channels check-scan check-flat-timing check-revisions
+checks: check-reset check-vt check-utilization check-channels check-scan check-scan-top check-flat-timing check-revisions
 
 # RTL
 check-reset:
@@ -46,6 +46,10 @@ check-channels:
 
 check-scan:
 	$(PYTHON) scripts/scan_shift/scan_shift.py $(CHECK_SCAN_NETLIST)
+
+# The top's 36 chains, 32 of them through the probes' own chains
+check-scan-top:
+	$(PYTHON) scripts/scan_shift/scan_shift.py $(CHECK_TOP_ODB) --probe $(CHECK_PROBE_ODB) --work $(CHECKS_WORK)/scan_shift_top
 
 # Both corners run, and the target fails after them if either failed
 check-flat-timing:
@@ -74,6 +78,8 @@ checks-bad:
 	! $(PYTHON) scripts/utilization.py $(CHECK_PROBE_ODB) --rev $(REV) --half-core
 	! $(PYTHON) scripts/channels.py $(CHECK_TOP_PLACED) --shift 10
 	! $(PYTHON) scripts/scan_shift/scan_shift.py $(CHECK_SCAN_NETLIST) --break-scan-enable --work $(CHECKS_WORK)/scan_shift_bad
+	! $(PYTHON) scripts/scan_shift/scan_shift.py $(CHECK_TOP_ODB) --probe $(CHECK_PROBE_ODB) --break-scan-enable \
+		--work $(CHECKS_WORK)/scan_shift_top_bad
 	head -c 100000 $(CHECK_SIGNOFF_PROBE)/parasitics/SS.spef > $(CHECKS_WORK)/bad/probe.spef
 	! FLAT_TOP_SPEF=$(CHECK_SIGNOFF_TOP)/parasitics/SS.spef FLAT_PROBE_SPEF=$(CHECKS_WORK)/bad/probe.spef \
 		scripts/flat_timing.sh slow

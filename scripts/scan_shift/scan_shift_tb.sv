@@ -1,52 +1,23 @@
-// Shift test of the ntm_probe netlist: a random pattern through each scan chain.
+// Shift test of an ntm_probe or ntm_top netlist: a random pattern through each scan chain.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 4;
+  parameter int CHAINS = 4;
   localparam int MAX_CYCLES = 1 << 16;
 
-  logic         noc_clk = 1'b0;
-  logic [3:0]   scan_in = '0;
-  logic [3:0]   scan_out;
-  logic         cfg_ack;
-  logic [31:0]  cfg_rdata;
-  logic         trig_event;
-  logic [3:0]   drain_count;
-  logic         drain_valid;
-  logic [127:0] drain_data;
+  logic              noc_clk = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
 
-  // Shift mode at 100 MHz, with every functional input idle
+  // Shift mode at 100 MHz. The wrapper, written by scan_shift.py for the netlist under test, gives both
+  // clocks this one, holds scan enable and test mode high and every functional input idle.
   always #5 noc_clk = ~noc_clk;
 
-  ntm_probe dut (
-    .noc_clk       (noc_clk),
-    .rst_n         (1'b1),
-    .scan_en       (1'b1),
-    .test_mode     (1'b1),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .tap_req_valid (1'b0),
-    .tap_req_class (2'd0),
-    .tap_req_hdr   (80'd0),
-    .tap_req_data  (256'd0),
-    .tap_rsp_valid (1'b0),
-    .tap_rsp_class (2'd0),
-    .tap_rsp_hdr   (20'd0),
-    .tap_rsp_data  (256'd0),
-    .ts_count      (48'd0),
-    .cfg_valid     (1'b0),
-    .cfg_write     (1'b0),
-    .cfg_addr      (10'd0),
-    .cfg_wdata     (32'd0),
-    .cfg_ack       (cfg_ack),
-    .cfg_rdata     (cfg_rdata),
-    .trig_freeze   (1'b0),
-    .trig_event    (trig_event),
-    .drain_grant   (1'b0),
-    .drain_count   (drain_count),
-    .drain_valid   (drain_valid),
-    .drain_data    (drain_data)
+  scan_shift_dut dut (
+    .clk      (noc_clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
   );
 
   // CHAINS
@@ -91,7 +62,7 @@ module scan_shift_tb;
     // The bit driven before edge k reaches scan_out after edge k + length - 1. At least 65 bits
     // pass through every flop of every chain.
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      pattern[cycle] = CHAINS'($urandom);
+      pattern[cycle] = CHAINS'({$urandom, $urandom});
       scan_in = pattern[cycle];
       @(posedge noc_clk);
       @(negedge noc_clk);

@@ -43,7 +43,7 @@ is OPEN, with every miss in [signoff/pending](signoff/pending).
 | probe routing | no marker | 0 | p21 |
 | probe utilization | 51% routed (a0) | 50.83% routed, with 5,087 hold buffers | p21, `scripts/utilization.py` |
 | noc_clk skew in the probe | 5% of the period at port registers | port skew 19.7 ps against 46.9 ps; clock skew 56.9 ps; clock pin slew 23.5 ps at TT against 60 ps | p21, sign-off |
-| scan shift | every chain | four chains of 1,628 and 1,629 flops, no mismatch on the routed netlist | p21 |
+| scan shift | every chain | probe: four chains of 1,628 and 1,629 flops, no mismatch on the routed netlist; top: 36 chains, 32 through the probes' chains and 4 of the top's own (851, 851 and 852 noc_clk flops, 138 fabric_clk flops), no mismatch on the routed netlists | p21; t16 with p21's netlist, `make check-scan-top` |
 | probe power and IR drop | 1.5% per level | 49.6 mW; IR drop 0.64% (VDD) and 0.57% (VSS) | p21, sign-off |
 | SLVT share | at most 35% of cells | probe 6.0%, top 10.6% | p21; t16, `scripts/vt_mix.py` |
 | b0 utilization in the a0 outline | at most 56% | 47.8% placed (28,925 cells, +6.1%) | b2 |
