@@ -121,6 +121,12 @@ Three physical causes add up, none in the RTL:
   40 ps with the top's registers level with the probes'.
 - The west half of the spine reaches u_probe_0 86 ps after the east half reaches u_probe_7: its first two
   segments take 92 and 75 ps. The branch to the top's registers folds back along the same stretch of band.
+  The spine's and the branch's nets are all on M6 after routing (t16's DEF: 95 to 100% of each net's length) and
+  of the planned lengths (128.6 to 134.1 um for the first two segments of both halves and of the branch), so neither
+  layer nor length explains the difference. The root's one net (265.7 um) feeds the branch and both halves,
+  and the branch's first two segments run along the band west of the root beside the west half's first two.
+  The shared trunk and the coupling between the neighbouring runs are the likely causes; the next run is to
+  take the branch from a root of its own or away from the west half's tracks and see.
 - Some of u_probe_0's lanes still leave M6: in the drain path above, three lane segments take 119 to 156 ps where
   an M6 lane of the same length takes 62 to 64 ps (u_probe_0's drain_count[0], lane_buf_1_1 and lane_buf_2_2).
 
