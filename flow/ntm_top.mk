@@ -116,9 +116,13 @@ top-clock-report: $(TOP_REPORTS)/clock_$(TOP_REPORT_STAGE)_fast.txt
 
 # Congestion map of a fresh global route of a stage's database, 5_1_grt by default. Only the GUI
 # fills its heat maps, so openroad runs with an offscreen display, and KLayout draws the map.
+# The router's settings (fastroute.tcl) read the strip's plan, whose channel, top region and band widths are
+# the flow configuration's: without them, run t25's map stopped at its first line and held the flow 37 minutes.
 TOP_CONGESTION_ITERATIONS ?= 30
+TOP_PLAN_SETTINGS = $(shell sed -n 's/^export \(NTM_CHANNEL\|NTM_TOP_REGION\|NTM_BAND\) = \(.*\)/\1=\2/p' flow/ntm_top/config.mk)
 $(TOP_REPORTS)/congestion_%.png: $(TOP_RESULTS)/%.odb
-	NTM_ROOT=$(CURDIR) NTM_CONGESTION_ODB=$< NTM_CONGESTION_CSV=$(TOP_REPORTS)/congestion_$*.csv REPORTS_DIR=$(TOP_REPORTS) \
+	test "$(words $(TOP_PLAN_SETTINGS))" -eq 3 || { echo "ntm_top: the strip's plan is not in flow/ntm_top/config.mk"; exit 1; }
+	$(TOP_PLAN_SETTINGS) NTM_ROOT=$(CURDIR) NTM_CONGESTION_ODB=$< NTM_CONGESTION_CSV=$(TOP_REPORTS)/congestion_$*.csv REPORTS_DIR=$(TOP_REPORTS) \
 		NTM_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init -threads $(TOP_CORES) flow/ntm_top/congestion_map.tcl > $(TOP_LOGS)/congestion_$*.log 2>&1 || \
 		{ tail -n 20 $(TOP_LOGS)/congestion_$*.log; exit 1; }
