@@ -20,6 +20,10 @@ module ntm_reset_sync (
   // One more register resets the top's noc logic. Each probe takes the
   // synchronizer output through a register of its own broadcast stage, at
   // the same depth, so the probes leave reset with the top's noc logic.
+  // This register loads what the stages' reset registers load, so the keep
+  // attribute stops synthesis from merging it into one of them, which
+  // stands at its probe's pins.
+  (* keep *)
   always_ff @(posedge noc_clk) begin
     noc_reset_n <= noc_reset_sync_n;
   end

@@ -48,3 +48,18 @@ foreach origin [dict get $ntm_plan origins] {
     set_global_routing_region_adjustment $box -layer $layer -adjustment 0.9
   }
 }
+
+# NORTH BAND
+# The broadcast lanes run to the stage registers at the north band's height, and in run t25 the router took them
+# along the band on M2 (lane_timestamp[35]_6 and _7, 115 um each, 157 to 246 ps a segment against about 60 on M6),
+# which left setup at -137.0 ps at SS on u_stage_7.ts_count[35] after routing. With M2 and M4 over the probes at
+# a fifth of their capacity in this band, a global route of t25's tree kept those segments at 83 to 97 ps, the
+# worst setup went from -63.9 to +2.1 ps and no overflow was left. At half of the capacity the router's
+# capacities came out wrong (143 million on M2).
+set ntm_north [expr {[dict get $ntm_plan band] + [dict get $ntm_plan probe_height]}]
+foreach origin [dict get $ntm_plan origins] {
+  set box [list $origin $ntm_north [expr {$origin + [dict get $ntm_plan probe_width]}] [dict get $ntm_plan die_height]]
+  foreach layer {M2 M4} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment 0.8
+  }
+}
