@@ -218,6 +218,55 @@ report_electrical "Before repair"
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 report_electrical "After repair"
 
+# SCAN ENABLE IN THE NORTH BAND
+# repair_design estimates its own wires and has none on the routed database, so it reads the wire load model,
+# which takes no wire: in run t25 it found 30 nets where this session's extracted timing counted 667 pins over
+# the slew limit, and 244 of those were the stage registers' scan enable pins, up to 486 ps, on nets of 27 to 48
+# loads over 65 to 115 um of the band behind one BUFx16f. Each such net's stage register loads go in groups of
+# at most NTM_ECO_SE_GROUP, in x order, behind a buffer of their own at the group's centre.
+set se_cell BUFx4f_ASAP7_75t_R
+set se_group $::env(NTM_ECO_SE_GROUP)
+set se_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match u_stage_* [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[string match lane_* [$net getName]]} {
+    continue
+  }
+  dict lappend se_nets [$net getName] $iterm
+}
+set se_split 0
+set se_buffers 0
+foreach {name iterms} $se_nets {
+  if {[llength $iterms] <= $se_group} {
+    continue
+  }
+  incr se_split
+  set placed [lsort -real -index 0 [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y [$iterm getInst]
+  }]]
+  for {set first 0} {$first < [llength $placed]} {incr first $se_group} {
+    set group [lrange $placed $first [expr {$first + $se_group - 1}]]
+    set xs [lmap entry $group { lindex $entry 0 }]
+    set ys [lmap entry $group { lindex $entry 1 }]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set pins [lmap entry $group { get_pins "[[lindex $entry 2] getName]/SE" }]
+    incr se_buffers
+    insert_buffer -buffer_cell $se_cell -load_pins $pins -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] \
+      -buffer_name scan_enable_split_$se_buffers -net_name scan_enable_split_$se_buffers
+  }
+}
+utl::info FLW 906 "$se_split scan enable nets of the stage registers split, $se_buffers buffers of at most $se_group loads"
+report_electrical "After the scan enable split"
+
 # SETUP AND HOLD
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes $::env(NTM_GRT_REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(NTM_ECO_HOLD_MARGIN) -skip_buffer_removal -max_buffer_percent 20 -verbose
