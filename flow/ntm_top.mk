@@ -58,8 +58,6 @@ top-route: top-grt
 # cells, which it no longer does. The margin is 14 ps; the repair at global route, which stalled at 10 ps in run
 # t19, keeps its own.
 TOP_ECO_HOLD_MARGIN ?= 14
-# Stage register scan enable loads behind one buffer of the ECO's split (eco_clock.tcl)
-TOP_ECO_SE_GROUP ?= 12
 top-eco: top-route
 	cd $(TOP_RESULTS) && if [ ! -f 5_route_pre_eco.odb ] || [ 5_2_route.odb -nt 5_route_pre_eco.odb ]; then \
 		cp 5_route.odb 5_route_pre_eco.odb && rm -f 6_* 5_route_eco.done; fi
@@ -68,7 +66,7 @@ top-eco: top-route
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
 		> $(TOP_LOGS)/5_4_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_4_extract.log; exit 1; }; \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
-			NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef NTM_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) NTM_ECO_SE_GROUP=$(TOP_ECO_SE_GROUP) && \
+			NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef NTM_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
 		touch $(TOP_RESULTS)/5_route_eco.done; fi
 
 # The GDS merges the routed probe's own. Without it the top stops at 6_final.odb.

@@ -150,6 +150,8 @@ export NTM_GRT_HOLD_MARGIN ?= 5
 # stops after three, and the clock ECO's route, which takes the whole database again, runs eight (as in run t17).
 export DETAILED_ROUTE_END_ITERATION = 3
 export NTM_ECO_ROUTE_ITERATIONS = 8
+# Stage register scan enable loads behind one buffer of the clock ECO's split (eco_clock.tcl, run t25)
+export NTM_ECO_SE_GROUP ?= 12
 # The top's global route step is its own (global_route.tcl, run by make top-grt), with its own setup and hold
 # repair and no repair_design: in run t7 the flow's repair_design stopped advancing after 11,000 of 23,232 nets,
 # and the flow's incremental routes after its repairs stop at any overflow. Sign-off judges slew and capacitance.
