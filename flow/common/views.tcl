@@ -25,7 +25,35 @@ foreach lib $::env(NTM_VIEW_MACRO_LIBS) {
 }
 
 read_db $::env(NTM_VIEW_ODB)
-read_sdc $::env(NTM_VIEW_SDC)
+
+# A clock port's driving cell would be counted into every arc of the view and into the registers' clock
+# arrival. set_input_transition leaves a driving cell in place: the probe's views up to run p24 had the SDC's
+# BUFx2 on noc_clk, which put every register 44 ps later at SS than in flat timing of the strip (run t25), where
+# the top's own buffer drives the pin. The SDC is read without the driving cells of its clock ports.
+set stream [open $::env(NTM_VIEW_SDC)]
+set sdc_lines [split [read $stream] \n]
+close $stream
+set clock_ports {}
+foreach line $sdc_lines {
+  if {[regexp {^create_clock .*\[get_ports \{?([^\]\}\s]+)\}?\]\s*$} $line -> port]} {
+    lappend clock_ports $port
+  }
+}
+set kept {}
+set dropped 0
+foreach line $sdc_lines {
+  if {[regexp {^set_driving_cell .*\[get_ports \{?([^\]\}\s]+)\}?\]\s*$} $line -> port] && $port in $clock_ports} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+set view_sdc $out/${design}_${corner}_view.sdc
+set stream [open $view_sdc w]
+puts $stream [join $kept \n]
+close $stream
+utl::info FLW 907 "Views of $design: clock ports $clock_ports, $dropped driving cells on them left out of the SDC"
+read_sdc $view_sdc
 
 # Extracted parasitics once routed, else the placement estimate with the tree's wire. A SPEF named with
 # CORNER is this session's corner's extraction.
@@ -38,7 +66,7 @@ if {[info exists ::env(NTM_VIEW_SPEF)] && $::env(NTM_VIEW_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
-# A clock port's driving cell would be counted into every arc of the view. Each clock is named as its port.
+# Each clock is named as its port, and its edge at the port is ideal.
 foreach clock [all_clocks] {
   set_input_transition 0 [get_ports [get_name $clock]]
 }
