@@ -147,9 +147,11 @@ export NTM_GRT_REPAIR_PASSES ?= 10
 export NTM_GRT_HOLD_MARGIN ?= 5
 # The top's detailed route is bounded. In run t11 its iterations went from 9,938 to 2,350 violations in 45
 # minutes, and the last five took it down by 50 only, against the global route's overflow. The flow's route
-# stops after three, and the clock ECO's route, which takes the whole database again, runs eight (as in run t17).
+# stops after three, and the clock ECO's route, which takes the whole database again, runs twelve: eight served in
+# runs t17 to t25, but a scratch run of the ECO with the scan enable split on t25's database ended its eighth at 7
+# (metal spacing at the probes' edges on lanes, and one short to VDD in the arbiter), down from 8 after the sixth.
 export DETAILED_ROUTE_END_ITERATION = 3
-export NTM_ECO_ROUTE_ITERATIONS = 8
+export NTM_ECO_ROUTE_ITERATIONS = 12
 # Stage register scan enable loads behind one buffer of the clock ECO's split (eco_clock.tcl, run t25)
 export NTM_ECO_SE_GROUP ?= 12
 # The top's global route step is its own (global_route.tcl, run by make top-grt), with its own setup and hold
