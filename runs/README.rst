@@ -687,6 +687,56 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - not routed
      - 20,325 cells placed, north band 3,784 cells (886.0 um2)
+   * - p24
+     - b7204b8, clean checkout on a new build machine, 6 threads
+     - ntm_probe a0
+     - final, views, hand-off
+     - +10.6
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - p22's figures
+   * - b8
+     - b7204b8 on p24's floorplan, 6 threads
+     - ntm_probe b0
+     - final, views, hand-off
+     - +11.3 after the Vt ECO
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - b6's figures; compare_revisions against p24 passes
+   * - s29
+     - b7204b8, p24's build
+     - ntm_probe a0
+     - whole sign-off run: SIGNOFF PASS (29 checks)
+     - +10.6
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - power 49.80 mW at TT
+   * - s30
+     - b7204b8, b8's build, from the patched copy
+     - ntm_probe b0
+     - whole sign-off run: SIGNOFF PASS (29 checks)
+     - +11.3
+     - 0
+     - +0.5 at FF
+     - 0
+     - 0
+     - power 50.28 mW at TT
+   * - t25
+     - b7204b8 from a clean checkout on p24's views, 8 threads
+     - ntm_top a0
+     - final, GDS; sign-off timing group only
+     - -103.7 (sign-off timing, 34 endpoints; -137.0 before the ECO)
+     -
+     - met at every corner
+     - 0
+     - 0 after the ECO's route (189 after the flow's)
+     - 591 slew pins at SS; reset register merged into a stage (fixed in addfa32)
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
@@ -694,4 +744,4 @@ Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_cloc
 ``p19_probe.rst`` (p17 to p19x), ``t8_top.rst`` (t8 to t11), ``p20_probe.rst`` (p20a, p20b and p21),
 ``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
 (t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
-end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7).
+end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26).

@@ -30,8 +30,10 @@ probe's from b5 (bae82b8 and a8d2401), built again as b6 from 890e181 and signed
 a0 top is OPEN and the b0 top is not built, with every miss in [signoff/pending](signoff/pending). The RTL of
 2f10d55 adds the broadcast stage (DR-19); the top's routed figures below come from run t21 (RTL of 2f10d55, flow of
 c05ff7c to global route and of 76f9275 and d333639 after it, on p22's views), the first routed top with that stage.
-On the current build machine the a0 probe was built again as p23 from 4dd9f8c and signed off in s28 (SIGNOFF PASS,
-29 checks, p22's figures), and b0's probe as b7 (b6's figures, not signed off again there).
+On the current build machine (replaced again before run p24) both probes were built again from b7204b8 as p24 and
+b8 and signed off in s29 and s30 (SIGNOFF PASS, 29 checks each, p22's and b6's figures). The top's figures marked t25
+come from b7204b8 on p24's views (run record t25), read with the sign-off command's timing group only; t25 led to
+the fixes of addfa32 to 752f87d, which run t26 builds.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,25 +53,24 @@ On the current build machine the a0 probe was built again as p23 from 4dd9f8c an
 | scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (851, 851 and 852 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p21; b5; t17 with p21's netlist, `make check-scan-top` |
 | probe power and IR drop | 1.5% per level | a0 49.8 mW, b0 50.3 mW; IR drop 0.64% (VDD) and 0.57% (VSS) in a0 | s22; s23; p21 |
 | SLVT share | at most 35% of cells | probe a0 6.0%, b0 5.7%, top 9.0% | p21; b5; t17, `scripts/vt_mix.py` |
-| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: b0 not built | b5 against p21 and b6 against p22, `compare_revisions.py` |
+| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins identical (b0's top is a0's routed top with b0's probe views and GDS) | b8 against p24; t25's b0 top against t25, `compare_revisions.py` |
 | top size (own logic) | about 12,000 cells | 8,095 cells in the top region after placement, with port buffers, 2,760 lane repeaters and 996 head buffers in the bands and channels | t17, `scripts/channels.py` |
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
 | noc_clk insertion delay (register arrival) | stated for integration | the top's registers at 613.6 ps mean at SS, 496.2 at TT and 434.4 at FF; the spine reaches the eight probe pins at 302.7 to 320.6 ps at SS and 223.8 to 233.8 ps at FF | t17, extracted, no OCV |
 | top global route | no overflow | 0; setup +0.3 ps and hold +5.0 ps after its repair; M6 guides at the top region's edges 48% of the free tracks over the probes | t24 |
-| top detailed route | no violation | 0 after the clock ECO's route (130 after the flow's four passes); sign-off: no rule violation, no LVS short, no drc marker on the 333 windows that the deck ran (t17: 2,939, 71 and 566) | t21, sign-off |
-| top routed timing | setup at SS, hold at SS and FF | setup -333.3 ps at SS on 123 endpoints (u_probe_0's drain words, on lanes that the ECO routed off M6); hold -19.3 ps at FF on 44 endpoints and -2.7 ps at SS on 3; 858 pins over the slew limit (t17: -12.7 and -4.0 ps, 400 pins, without the broadcast stage) | t21, sign-off |
+| top detailed route | no violation | 0 after the clock ECO's route (189 after the flow's four passes in t25, 130 in t21); sign-off of t21: no rule violation, no LVS short, no drc marker on the 333 windows that the deck ran (t17: 2,939, 71 and 566) | t25; t21, sign-off |
+| top routed timing | setup at SS, hold at SS and FF | setup -103.7 ps at SS on 34 endpoints (u_stage_7.ts_count[35], a timestamp lane on M2 along the north band); hold met at every corner; 591 pins over the slew limit (t21: -333.3 ps, hold -19.3 ps at FF, 858 pins) | t25, sign-off command's timing group |
 | top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
-| noc_clk skew across the hierarchy | 100 ps | 133.3 ps at SS and 113.1 ps at FF over 55,393 register pins (t17: 142.3 and 118.3): probes' registers 581.1 to 673.7 ps, the top's 658.0 to 714.4 ps at SS; flat setup -285.3 ps at SS and -58.2 at FF, hold -20.0 at SS and -47.0 at FF; DR-19.1's unstaged nets positive at both corners | t21 with s24's netlist, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (28 checks); probe b0: SIGNOFF PASS (29 checks); top a0: SIGNOFF FAIL (22 checks pass; routing, drc and lvs failed only on pending rows that had nothing left to fail, which are now removed; levels on a probe run older than the RTL; slack and electrical open and pending); top b0: not built | s28 (s22); s27 (s23); t21; [signoff/pending](signoff/pending) |
+| noc_clk skew across the hierarchy | 100 ps | 104.8 ps at SS and 98.1 ps at FF over 55,393 register pins (t21: 133.3 and 113.1): probes' registers 579.9 to 658.6 ps, the top's 648.2 to 684.7 ps at SS, the probes 44 ps earlier than the clock ECO's model because the probe's views counted a driving cell on its clock pin (fixed in 752f87d); flat setup -103.7 ps at SS, hold -15.6 at FF; DR-19.1's unstaged nets positive at both corners | t25 with s32's netlist, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: not signed off, last whole run t21 (SIGNOFF FAIL: slack and electrical open), t25 read by the timing group only (slack and electrical open); top b0: built from t25, not signed off | s29; s30; t21, t25; [signoff/pending](signoff/pending) |
 
 ## Status
 
 Closed: the trial netlist at full size; the second review's cases (design review DR-12 to DR-16); the first full
 pass; the AHB-Lite reset (DR-18); the b0 probe as an ECO on the a0 probe, signed off; the hand-off views and the
 integration notes; the broadcast register stage in the specification, review (DR-19), RTL and bench. Open: the a0
-top's sign-off misses and a routed top with the broadcast stage, the b0 top (its flow takes a0's routed top, none
-stands on the current build machine), the revision comparison at the top, and the release, each miss in
-signoff/pending.
+top's sign-off misses, the b0 top's sign-off (built from t25 and compared equal in outline and pins, not signed
+off), and the release, each miss in signoff/pending.
 
 - RTL. The RTL was frozen at 0524d00. Two changes came since, each asked for by a report. A review of the AHB-Lite
   reset (design review DR-18, 59dd58c): the slave drives HREADYOUT high with OKAY in reset, keeps an address phase
@@ -86,13 +87,16 @@ signoff/pending.
   reset). The bench gives the same results and figures on the old and new RTL, and its new checks
   (reset_timestamp, probe_timestamps, reset_first_cycle, reset_in_access, register_pipeline) were each seen to
   fail on a broken copy of the RTL. The flow places the stages and clocks them from roots of their own
-  (1af0cab); that has been run through global route only (scratch run u20: no overflow), and no routed top has
-  the stage yet.
-- Probes. The build machine has been replaced twice since the probes were first signed off, and each time both
+  (1af0cab); runs t21 and t25 routed it.
+  Since then one attribute: synthesis had merged the top's own reset register into u_stage_6's reset register,
+  which loads the same input (run t25) and stands above u_probe_6; the keep attribute on it (addfa32) keeps it
+  in the top region. Its logic and the bench's results are unchanged.
+- Probes. The build machine has been replaced three times since the probes were first signed off, and each time both
   probes were built again from a clean checkout at fixed thread counts with the same figures: p22 and b6 (signed
   off in s24 and s25, and again at 3bf95a1 in s26 and s27), and p23 and b7 from 4dd9f8c, with s28 giving SIGNOFF
-  PASS ntm_probe-a0 (29 checks). b0 is built by make as an ECO on the a0 probe: the patched netlist goes into a0's
-  floorplan database (outline, pins, macros, taps and grid) and through a0's stages, with the [frozen] pins, pin
+  PASS ntm_probe-a0 (29 checks). On the current machine p24 and b8 (b7204b8) were signed off in s29 and s30, and
+  their views were written again with 752f87d (no driving cell on the clock pin). b0 is built by make as an
+  ECO on the a0 probe: the patched netlist goes into a0's floorplan database (outline, pins, macros, taps and grid) and through a0's stages, with the [frozen] pins, pin
   order and outline unchanged against a0. Its hold passes by 0.5 ps only, on a trace buffer input whose view is
   typical-only. The probe's timing views are written one corner a session and without a driving cell on the clock
   port.
@@ -104,9 +108,18 @@ signoff/pending.
   and lanes among them, which moved lanes off M6 (setup -333.3 ps at SS on the drain lanes, 858 slew pins) and
   left the strip's registers spread over 133.3 ps in flat timing against the ECO's model of 75.9 ps (run record
   t21). t22 keeps lanes and clock nets as routed in the ECO and t23 keeps capacity free in the south band; both
-  were lost with the build machine before their figures were read. t24 runs 4dd9f8c from a clean checkout on the
-  new machine; it was in detailed route when this README was written, with no overflow and setup +0.3 ps at
-  global route. Earlier: t17 (without the broadcast stage) and runs t19 and t20n (run records t17 and t19).
+  were lost with the build machine before their figures were read. t24 ran 4dd9f8c from a clean checkout and was
+  lost with its build machine in detailed route (no overflow and setup +0.3 ps at global route). Earlier: t17 (without the broadcast stage) and runs t19 and t20n (run records t17 and t19).
+- t25 (b7204b8 on a new build machine) routed to no violation after the clock ECO; read with the sign-off
+  command's timing group, hold passes at every corner and setup misses by 103.7 ps on 34 endpoints, with 591 slew
+  pins, and flat timing gives a skew of 104.8 ps at SS. Reading its database found four causes (run record t25): the
+  top's reset register merged by synthesis into u_stage_6's (a keep attribute in ``ntm_reset_sync.sv`` keeps it in
+  the top, addfa32: an attribute, the logic unchanged), the broadcast lanes on M2 along the north band (M2 and M4
+  there at a fifth of their capacity at global route, addfa32), the stage registers' scan enable nets left to a
+  repair that sees no wire on the routed database (split by the clock ECO, 84485df), and probe views that counted
+  the SDC's BUFx2 driving cell on the probe's clock pin, 54.6 ps at SS, so that the ECO balanced to probes 44 ps
+  later than they stand (752f87d, views written again for both revisions). The congestion map's session stopped on
+  a missing setting and held the flow (fd9c6ed).
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
 - Hand-off. `make handoff REV=a0` writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and stand-alone
