@@ -269,7 +269,18 @@ report_electrical "After the scan enable split"
 
 # SETUP AND HOLD
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes $::env(NTM_GRT_REPAIR_PASSES) -verbose
-repair_timing -hold -hold_margin $::env(NTM_ECO_HOLD_MARGIN) -skip_buffer_removal -max_buffer_percent 20 -verbose
+# In run t26 the hold repair stopped after 1,043 buffers with RSZ-3009 (insert_buffer failed on a hold buffer's
+# output: insertBufferBeforeLoads with no loads), a known fault of the resizer's hold repair. The failed insertion
+# changes nothing, so the repair runs again from where it stood, at most three times.
+for {set hold_attempt 1} {1} {incr hold_attempt} {
+  if {![catch {repair_timing -hold -hold_margin $::env(NTM_ECO_HOLD_MARGIN) -skip_buffer_removal -max_buffer_percent 20 -verbose} message]} {
+    break
+  }
+  if {$hold_attempt >= 3 || ![string match *RSZ-3009* $message]} {
+    utl::error FLW 908 "Hold repair failed in attempt $hold_attempt: $message"
+  }
+  utl::warn FLW 909 "Hold repair stopped in attempt $hold_attempt ($message) and runs again"
+}
 report_window "Repaired"
 if {[llength $lane_nets]} {
   unset_dont_touch $lane_nets
