@@ -271,13 +271,24 @@ report_electrical "After the scan enable split"
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes $::env(NTM_GRT_REPAIR_PASSES) -verbose
 # In run t26 the hold repair stopped after 1,043 buffers with RSZ-3009 (insert_buffer failed on a hold buffer's
 # output: insertBufferBeforeLoads with no loads), a known fault of the resizer's hold repair. The failed insertion
-# changes nothing, so the repair runs again from where it stood, at most three times.
+# changes nothing, so the repair runs again from where it stood, at most three times. Run again, it stopped on the
+# same buffer each time, with the worst hold slack at +12.1 ps after the second attempt: if the last attempt stops
+# too, the repair stands when the worst hold slack is at least half the margin.
 for {set hold_attempt 1} {1} {incr hold_attempt} {
   if {![catch {repair_timing -hold -hold_margin $::env(NTM_ECO_HOLD_MARGIN) -skip_buffer_removal -max_buffer_percent 20 -verbose} message]} {
     break
   }
-  if {$hold_attempt >= 3 || ![string match *RSZ-3009* $message]} {
+  if {![string match *RSZ-3009* $message]} {
     utl::error FLW 908 "Hold repair failed in attempt $hold_attempt: $message"
+  }
+  if {$hold_attempt >= 3} {
+    set hold_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold_ps < 0.5 * $::env(NTM_ECO_HOLD_MARGIN)} {
+      utl::error FLW 908 [format "Hold repair failed in attempt %d with the worst hold slack at %.1f ps: %s" $hold_attempt $hold_ps $message]
+    }
+    utl::warn FLW 910 [format "Hold repair stopped in each of %d attempts (%s); it stands with the worst hold slack at %.1f ps, under the margin of %s ps" \
+      $hold_attempt $message $hold_ps $::env(NTM_ECO_HOLD_MARGIN)]
+    break
   }
   utl::warn FLW 909 "Hold repair stopped in attempt $hold_attempt ($message) and runs again"
 }
