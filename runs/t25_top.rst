@@ -153,3 +153,52 @@ What t26 changes
   probes' edges on lane nets, one short to VDD in the arbiter). b428167 bounds the ECO's route at twelve.
 - 752f87d: the probe views without the clock port's driving cell, written again for both revisions before t26's
   clock ECO, which balances and repairs on them; t26's synthesis to detailed route used the views before it.
+
+t26
+---
+
+t26 ran from a clean worktree of addfa32 (``make top-final REV=a0``, 8 threads) on p24's views as written by
+b7204b8, to detailed route; its clock ECO ran later on the views of 752f87d (see below).
+
+- Placement: 20,280 cells (north band 3,755 cells and 879.9 um2). The netlist keeps ``u_reset_sync.noc_reset_n``
+  as a register of its own.
+- Global route, no overflow (M2 31.3%, M6 28.3%), 759 and 764 M6 guides across the top region's west and east
+  edges (54% of the free tracks over the probes, against 48% in t25)::
+
+      worst slack max 10.9       (before the repair at global route; t25 -137.4)
+      worst slack min -14.5
+      worst slack max 10.9       (after it)
+      worst slack min 5.1
+
+  Its congestion map is ``t26_congestion.png``.
+- Detailed route, 22 minutes: 17,193, 3,266, 2,656 and 198 violations after the four passes.
+
+The probe's views were written again (752f87d) while t26 routed, and its clock ECO reads them::
+
+    worst slack max -24.8      (extracted, before the ECO; t25 -137.0)
+    worst slack min -26.8
+    [INFO FLW-0970] Routed, slow: probe registers 516.3 to 596.5 ps, top registers 640.6 to 673.3 ps, spread 157.0 ps
+    [INFO FLW-0970] Routed, fast: probe registers 353.9 to 424.4 ps, top registers 438.6 to 475.4 ps, spread 121.5 ps
+    [INFO FLW-0974] 34 delay buffers in front of the probes and the class roots, shift 4, predicted spread 85.0 ps
+    [INFO FLW-0970] Balanced, slow: probe registers 584.9 to 662.4 ps, top registers 634.7 to 673.3 ps, spread 88.4 ps
+    [INFO FLW-0970] Balanced, fast: probe registers 395.5 to 463.6 ps, top registers 435.0 to 475.4 ps, spread 80.0 ps
+    [INFO FLW-0905] Before repair: 262 pins over the slew limit, 0 over the capacitance limit
+    [INFO FLW-0906] 16 scan enable nets of the stage registers split, 70 buffers of at most 12 loads
+    [INFO FLW-0905] After the scan enable split: 138 pins over the slew limit, 0 over the capacitance limit
+    final | ... |    1.661 | ... | u_stage_7.cfg_wdata\[2\]$_DFF_P_/D      (setup repair)
+
+With the corrected views the probes' drain words reach the top's input registers 55 ps earlier than before, so
+hold started at -26.8 ps. The hold repair (margin 14 ps) found 1,947 endpoints and stopped after 1,043 buffers::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'hold6058/Y'.
+
+a fault of the resizer's hold repair that its maintainers have open in a similar form (OpenROAD issue 10213, "hold
+repair crashes ... InsertBufferBeforeLoads"). b2a0625 runs the repair again after it; run again, it stopped on the
+same buffer each time (worst hold slack +2.4 ps after the first attempt and +12.1 ps after the second), and
+6f025ef keeps the repair when its third attempt stops too and the worst hold slack is at least half the
+margin.
+
+After the ECO's first stop, ``make top-final`` was started again in t26's worktree and rebuilt synthesis and the
+first floorplan step from the new probe Liberty view before it was stopped; the later stages' databases were not
+touched, and the ECO and the final stages ran by their own commands on t26's routed database.
