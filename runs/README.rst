@@ -737,6 +737,36 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 0 after the ECO's route (189 after the flow's)
      - 591 slew pins at SS; reset register merged into a stage (fixed in addfa32)
+   * - s32
+     - d2e24ac (RTL of addfa32), p24's build
+     - ntm_probe a0
+     - whole sign-off run: SIGNOFF PASS (29 checks)
+     - +10.6
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - power 49.80 mW at TT; bench figures unchanged
+   * - s33
+     - d2e24ac, b8's build, from the patched copy
+     - ntm_probe b0
+     - whole sign-off run: SIGNOFF PASS (29 checks)
+     - +11.3
+     - 0
+     - +0.5 at FF
+     - 0
+     - 0
+     - power 50.28 mW at TT; bench figures unchanged
+   * - t26
+     - addfa32 to detailed route; clock ECO of 6f025ef on the views of 752f87d; 8 threads
+     - ntm_top a0
+     - clock ECO (in progress at this writing)
+     - +10.9 at global route before its repair; -24.8 routed, before the ECO; +1.7 in the ECO's model
+     -
+     - +5.1 at global route; +12.1 in the ECO's model
+     - 0
+     - 198 after the flow's route
+     - 138 slew pins in the ECO's model after the scan enable split
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``

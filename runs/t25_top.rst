@@ -30,8 +30,9 @@ The probes: p24, b8, s29 and s30
 
       compare_revisions: PASS, outline and 893 pins (1237 shapes) identical
 
-These probe runs are from b7204b8. d2e24ac changes ``ntm_reset_sync.sv``, which the probe's bench reads, so both
-probes are signed off again on it before the top (s32 and s33 below).
+These probe runs are from b7204b8. addfa32 changes ``ntm_reset_sync.sv``, which the probe's bench reads, so both
+probes were signed off again at d2e24ac: s32 (a0) and s33 (b0) end ``SIGNOFF PASS`` with 29 checks each and the same
+figures, the bench's flit figures included (2 and 1).
 
 t25
 ---
