@@ -760,7 +760,7 @@ figures use the flow's estimated parasitics, global route figures the global rou
    * - t26
      - addfa32 to detailed route; clock ECO of 6f025ef on the views of 752f87d; 8 threads
      - ntm_top a0
-     - clock ECO (in progress at this writing)
+     - clock ECO; its detailed route left 1,457 violations
      - +10.9 at global route before its repair; -24.8 routed, before the ECO; +1.7 in the ECO's model
      -
      - +5.1 at global route; +12.1 in the ECO's model

@@ -203,3 +203,10 @@ margin.
 After the ECO's first stop, ``make top-final`` was started again in t26's worktree and rebuilt synthesis and the
 first floorplan step from the new probe Liberty view before it was stopped; the later stages' databases were not
 touched, and the ECO and the final stages ran by their own commands on t26's routed database.
+
+The ECO then added 1,163 cells (34 delay buffers, shift 4, and the 70 scan enable buffers among them) and routed
+8,520 nets again. Its detailed route stopped in its third iteration on DRT-1231 (``u_arbiter/last_grant[5]``'s scan
+input had no access point), routed that net again and started over; that second route went 13,610, 2,837, 2,276,
+1,613, 1,536, 1,531, 1,515, 1,515, 1,506, 1,504 and 1,457 violations and did not converge, where t25's ECO route
+(without the split, the new views and twice the delay buffers) ended at 0. The violations' places were not read
+before this landing.
