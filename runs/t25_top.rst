@@ -208,5 +208,9 @@ The ECO then added 1,163 cells (34 delay buffers, shift 4, and the 70 scan enabl
 8,520 nets again. Its detailed route stopped in its third iteration on DRT-1231 (``u_arbiter/last_grant[5]``'s scan
 input had no access point), routed that net again and started over; that second route went 13,610, 2,837, 2,276,
 1,613, 1,536, 1,531, 1,515, 1,515, 1,506, 1,504 and 1,457 violations and did not converge, where t25's ECO route
-(without the split, the new views and twice the delay buffers) ended at 0. The violations' places were not read
-before this landing.
+(without the split, the new views and twice the delay buffers) ended at 0. Of the 1,455 markers in its report,
+1,168 lie in the top region below the north band (x 728 to 778 um; 505 shorts, 317 end-of-line keep-outs, 277
+metal spacing, mostly M2 and M3, among them shorts of arbiter nets to VSS), 187 east of it and 91 in the north
+band. The corrected views made the probes' drain words reach the top's input registers earlier, and the ECO's hold
+repair put its 1,043 buffers there, in the top region, after detailed routing. The next top is built whole on the
+corrected views, so that the repair at global route places those buffers before the detailed route.

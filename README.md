@@ -124,7 +124,8 @@ off), and the release, each miss in signoff/pending.
   sign-off: its global route had setup +10.9 ps before any repair (t25: -137.4 ps), the routed top read -24.8 ps
   before the ECO (t25: -137.0), and the ECO's own model ended at setup +1.7 ps, hold +12.1 ps, a clock spread of
   88.4 ps at SS and 80.0 ps at FF and 138 slew pins (t25: 667). Its ECO's detailed route did not converge (1,457
-  violations after twelve iterations, where t25's ended at 0), and the resizer's hold repair stopped on a fault of
+  violations after twelve iterations, where t25's ended at 0; 1,168 of them in the top region, where the ECO's
+  1,043 hold buffers went once the corrected views moved the probes' outputs earlier), and the resizer's hold repair stopped on a fault of
   its own (RSZ-3009, handled by b2a0625 and 6f025ef). t26 has no sign-off reading; run record t25 gives its figures.
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
