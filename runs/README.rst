@@ -761,12 +761,12 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - addfa32 to detailed route; clock ECO of 6f025ef on the views of 752f87d; 8 threads
      - ntm_top a0
      - clock ECO; its detailed route left 1,457 violations
-     - +10.9 at global route before its repair; -24.8 routed, before the ECO; +1.7 in the ECO's model
+     - -10.6 (sign-off timing group, 2 endpoints); +10.9 at global route before its repair; -24.8 routed before the ECO
      -
-     - +5.1 at global route; +12.1 in the ECO's model
+     - met at every corner (timing group); +12.1 in the ECO's model
      - 0
      - 198 after the flow's route
-     - 138 slew pins in the ECO's model after the scan enable split
+     - 120 slew pins at SS (timing group; t25 591)
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``

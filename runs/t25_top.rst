@@ -214,3 +214,17 @@ metal spacing, mostly M2 and M3, among them shorts of arbiter nets to VSS), 187 
 band. The corrected views made the probes' drain words reach the top's input registers earlier, and the ECO's hold
 repair put its 1,043 buffers there, in the top region, after detailed routing. The next top is built whole on the
 corrected views, so that the repair at global route places those buffers before the detailed route.
+
+The sign-off command's timing group on t26 (``--only timing``, no sign-off run; the route with its 1,457
+violations)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        29 of 30 items passed
+          fail setup/func/SS: -0.010592 ns (at least 0), u_regs/cfg_wdata[2]$_DFFE_PP_/QN to u_stage_7.cfg_wdata[2]$_DFF_P_/D; 2 of 12495 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 120 pins over; worst lane_edge_west_136/A 0.5969 ns (at most 0.32)
+    PASS  corners      11 of 11 items passed
+
+Setup -10.6 ps at SS on 2 endpoints (t25: -103.7 ps on 34), hold met at every corner, 120 slew pins at SS (t25:
+591), worst at a lane's edge repeater.
+

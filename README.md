@@ -126,7 +126,8 @@ off), and the release, each miss in signoff/pending.
   88.4 ps at SS and 80.0 ps at FF and 138 slew pins (t25: 667). Its ECO's detailed route did not converge (1,457
   violations after twelve iterations, where t25's ended at 0; 1,168 of them in the top region, where the ECO's
   1,043 hold buffers went once the corrected views moved the probes' outputs earlier), and the resizer's hold repair stopped on a fault of
-  its own (RSZ-3009, handled by b2a0625 and 6f025ef). t26 has no sign-off reading; run record t25 gives its figures.
+  its own (RSZ-3009, handled by b2a0625 and 6f025ef). Read with the sign-off command's timing group on that route, t26 misses setup by 10.6 ps at SS on 2 endpoints
+  (u_stage_7.cfg_wdata[2]), meets hold at every corner and has 120 slew pins (run record t25).
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
 - Hand-off. `make handoff REV=a0` writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and stand-alone
