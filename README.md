@@ -59,7 +59,7 @@ the fixes of addfa32 to 752f87d, which run t26 builds.
 | noc_clk insertion delay (register arrival) | stated for integration | the top's registers at 613.6 ps mean at SS, 496.2 at TT and 434.4 at FF; the spine reaches the eight probe pins at 302.7 to 320.6 ps at SS and 223.8 to 233.8 ps at FF | t17, extracted, no OCV |
 | top global route | no overflow | 0; setup +0.3 ps and hold +5.0 ps after its repair; M6 guides at the top region's edges 48% of the free tracks over the probes | t24 |
 | top detailed route | no violation | 0 after the clock ECO's route (189 after the flow's four passes in t25, 130 in t21); sign-off of t21: no rule violation, no LVS short, no drc marker on the 333 windows that the deck ran (t17: 2,939, 71 and 566) | t25; t21, sign-off |
-| top routed timing | setup at SS, hold at SS and FF | setup -103.7 ps at SS on 34 endpoints (u_stage_7.ts_count[35], a timestamp lane on M2 along the north band); hold met at every corner; 591 pins over the slew limit (t21: -333.3 ps, hold -19.3 ps at FF, 858 pins) | t25, sign-off command's timing group |
+| top routed timing | setup at SS, hold at SS and FF | t26: setup -10.6 ps at SS on 2 endpoints, hold met at every corner, 120 pins over the slew limit, on a route that its ECO left with 1,457 violations; t25 (clean route): setup -103.7 ps at SS on 34 endpoints (u_stage_7.ts_count[35], a timestamp lane on M2 along the north band), hold met, 591 pins (t21: -333.3 ps, hold -19.3 ps at FF, 858 pins) | t26 and t25, sign-off command's timing group |
 | top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
 | noc_clk skew across the hierarchy | 100 ps | 104.8 ps at SS and 98.1 ps at FF over 55,393 register pins (t21: 133.3 and 113.1): probes' registers 579.9 to 658.6 ps, the top's 648.2 to 684.7 ps at SS, the probes 44 ps earlier than the clock ECO's model because the probe's views counted a driving cell on its clock pin (fixed in 752f87d); flat setup -103.7 ps at SS, hold -15.6 at FF; DR-19.1's unstaged nets positive at both corners | t25 with s32's netlist, `make check-flat-timing` |
 | sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: not signed off, last whole run t21 (SIGNOFF FAIL: slack and electrical open), t25 read by the timing group only (slack and electrical open); top b0: built from t25, not signed off | s29; s30; t21, t25; [signoff/pending](signoff/pending) |
