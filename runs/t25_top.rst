@@ -228,3 +228,21 @@ violations)::
 Setup -10.6 ps at SS on 2 endpoints (t25: -103.7 ps on 34), hold met at every corner, 120 slew pins at SS (t25:
 591), worst at a lane's edge repeater.
 
+Flat timing of t26 (``make check-flat-timing CHECK_SIGNOFF_TOP=build/signoff/t26-timing``, s32's probe netlist)::
+
+    corner slow: setup -10.6 ps, hold -20.8 ps
+    noc_clk at 55394 register pins: 593.4 ps at u_probe_2/u_histogram.readout[46]$_SDFF_PN0_/CLK to 674.7 ps at u_arbiter/odd_word[24]$_DFF_P_/CLK, skew 81.4 ps
+    unstaged nets (DR-19.1): trig_freeze setup 135.7 ps, trig_freeze hold 271.6 ps, drain_grant setup 150.1 ps, drain_grant hold 197.6 ps, trig_event setup 96.2 ps, trig_event hold 138.2 ps
+    corner fast: setup 177.4 ps, hold -25.4 ps
+    noc_clk at 55394 register pins: 398.4 ps at u_probe_2/u_histogram.readout[46]$_SDFF_PN0_/CLK to 476.3 ps at u_regs/cfg_valid[6]$_SDFF_PN0_/CLK, skew 77.9 ps
+
+The noc_clk skew across the hierarchy is within the 100 ps target at both corners for the first time (81.4 and
+77.9 ps; t25 104.8 and 98.1), with the ECO balancing on the corrected views. Flat timing still fails: setup -10.6 ps
+at SS (the endpoint above) and hold -20.8 ps at SS and -25.4 ps at FF at the probes' tap capture registers
+(``u_probe_6/u_tap.req_hdr[27]``), behind the tap input ports; that hold was not read further before this landing.
+
+``make top-final REV=b0`` took t26's routed database with b8's views and GDS; ``compare_revisions.py`` on the two
+tops::
+
+    compare_revisions: PASS, outline and 5460 pins (5922 shapes) identical
+

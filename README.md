@@ -61,7 +61,7 @@ the fixes of addfa32 to 752f87d, which run t26 builds.
 | top detailed route | no violation | 0 after the clock ECO's route (189 after the flow's four passes in t25, 130 in t21); sign-off of t21: no rule violation, no LVS short, no drc marker on the 333 windows that the deck ran (t17: 2,939, 71 and 566) | t25; t21, sign-off |
 | top routed timing | setup at SS, hold at SS and FF | t26: setup -10.6 ps at SS on 2 endpoints, hold met at every corner, 120 pins over the slew limit, on a route that its ECO left with 1,457 violations; t25 (clean route): setup -103.7 ps at SS on 34 endpoints (u_stage_7.ts_count[35], a timestamp lane on M2 along the north band), hold met, 591 pins (t21: -333.3 ps, hold -19.3 ps at FF, 858 pins) | t26 and t25, sign-off command's timing group |
 | top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
-| noc_clk skew across the hierarchy | 100 ps | 104.8 ps at SS and 98.1 ps at FF over 55,393 register pins (t21: 133.3 and 113.1): probes' registers 579.9 to 658.6 ps, the top's 648.2 to 684.7 ps at SS, the probes 44 ps earlier than the clock ECO's model because the probe's views counted a driving cell on its clock pin (fixed in 752f87d); flat setup -103.7 ps at SS, hold -15.6 at FF; DR-19.1's unstaged nets positive at both corners | t25 with s32's netlist, `make check-flat-timing` |
+| noc_clk skew across the hierarchy | 100 ps | t26: 81.4 ps at SS and 77.9 ps at FF over 55,394 register pins, flat setup -10.6 ps at SS, hold -20.8 ps at SS and -25.4 ps at FF at the probes' tap capture registers, DR-19.1's nets positive. t25: 104.8 ps at SS and 98.1 ps at FF (t21: 133.3 and 113.1): probes' registers 579.9 to 658.6 ps, the top's 648.2 to 684.7 ps at SS, the probes 44 ps earlier than the clock ECO's model because the probe's views counted a driving cell on its clock pin (fixed in 752f87d); flat setup -103.7 ps at SS, hold -15.6 at FF; DR-19.1's unstaged nets positive at both corners | t26 and t25 with s32's netlist, `make check-flat-timing` |
 | sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: not signed off, last whole run t21 (SIGNOFF FAIL: slack and electrical open), t25 read by the timing group only (slack and electrical open); top b0: built from t25, not signed off | s29; s30; t21, t25; [signoff/pending](signoff/pending) |
 
 ## Status
