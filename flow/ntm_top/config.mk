@@ -145,6 +145,11 @@ export NTM_GRT_REPAIR_PASSES ?= 10
 # on one of u_probe_4's drain words, whose slack it could not raise past 5.7 ps, adding a buffer an iteration
 # without end; the clock ECO repairs hold again on the routed top.
 export NTM_GRT_HOLD_MARGIN ?= 5
+# Delay buffers on every tap input in front of its probe pin, before global routing (tap_pads.tcl): flat timing
+# of run t26 read hold -25.4 ps at FF at the probes' tap registers, which the top's own timing did not see, and
+# setup +239 ps at SS. A BUFx2 of regular threshold took 17.2 ps at FF there.
+export NTM_TAP_PADS ?= 3
+export NTM_TAP_PAD_CELL ?= BUFx2_ASAP7_75t_R
 # The top's detailed route is bounded. In run t11 its iterations went from 9,938 to 2,350 violations in 45
 # minutes, and the last five took it down by 50 only, against the global route's overflow. The flow's route
 # stops after three, and the clock ECO's route, which takes the whole database again, runs twelve: eight served in
@@ -154,6 +159,10 @@ export DETAILED_ROUTE_END_ITERATION = 3
 export NTM_ECO_ROUTE_ITERATIONS = 12
 # Stage register scan enable loads behind one buffer of the clock ECO's split (eco_clock.tcl, run t25)
 export NTM_ECO_SE_GROUP ?= 12
+# Largest spread of register clock arrivals, in the clock ECO's model, that its shift of the probes against the
+# top's registers may accept while it brings their mean arrivals together (eco_clock.tcl). The model read 7.0 ps
+# above flat timing at SS and 2.1 ps at FF in run t26 (88.4 and 80.0 ps against 81.4 and 77.9); the target is 100.
+export NTM_ECO_SPREAD ?= 90
 # The top's global route step is its own (global_route.tcl, run by make top-grt), with its own setup and hold
 # repair and no repair_design: in run t7 the flow's repair_design stopped advancing after 11,000 of 23,232 nets,
 # and the flow's incremental routes after its repairs stop at any overflow. Sign-off judges slew and capacitance.

@@ -150,9 +150,13 @@ foreach probe $probes {
 }
 
 # STRIP LEVEL
-# With the probes level, the top's registers and the probes are shifted against each other by whole
-# buffers, in front of every probe or in front of each class root, to the smallest spread at the worse
-# corner.
+# With the probes level, the probes are shifted against the top's registers by whole buffers, in front of every
+# probe or in front of each class root. The port budgets count from the mean register arrival: at the top that
+# of the top's own registers (the probes are views), in flat timing that of the whole strip, nearly all of whose
+# registers are the probes'. Run t26 left the probes' mean 25 ps before the top's at FF (spread 80.0 ps), so the
+# tap inputs met hold at the top and missed it by 25.4 ps in flat timing. The shift brings the probes' mean
+# register arrival nearest the top's at the worse corner, among the shifts whose spread stays within
+# NTM_ECO_SPREAD ps at both corners, else the smallest spread.
 foreach probe $probes {
   if {[dict get $counts $probe] > 0} {
     pad_pin $probe/noc_clk [dict get $counts $probe]
@@ -160,37 +164,97 @@ foreach probe $probes {
     utl::warn FLW 973 "$probe holds one delay buffer more than its best count"
   }
 }
-set windows [dict create]
-foreach scene $scenes {
-  dict set windows $scene [strip_window $scene]
+# Mean register arrival of the probes (clock pin plus the view's mean insertion) and of the top in one scene
+proc strip_means {scene} {
+  global probes top_pins
+  set probe_sum 0.0
+  foreach probe $probes {
+    set probe_sum [expr {$probe_sum + [probe_arrival $probe $scene] + [probe_insertion $scene]}]
+  }
+  set top_sum 0.0
+  foreach pin $top_pins {
+    set top_sum [expr {$top_sum + [scene_arrival $pin $scene]}]
+  }
+  return [list [expr {$probe_sum / [llength $probes]}] [expr {$top_sum / [llength $top_pins]}]]
 }
-set best_shift 0
-set best_width ""
-for {set shift -12} {$shift <= 12} {incr shift} {
+proc report_means {label} {
+  global scenes
+  foreach scene $scenes {
+    lassign [strip_means $scene] probe_mean top_mean
+    utl::info FLW 976 [format "%s, %s: mean register arrival of the probes %.1f ps, of the top %.1f ps, probes %+.1f ps" \
+      $label $scene $probe_mean $top_mean [expr {$probe_mean - $top_mean}]]
+  }
+}
+# Spread and mean offset at the worse corner after a shift of the probes by a number of buffers (negative:
+# buffers in front of the class roots), from this session's step
+proc shift_figures {windows means shift} {
+  global scenes step
   set width 0.0
+  set offset 0.0
   foreach scene $scenes {
     lassign [dict get $windows $scene] probe_low probe_high top_low top_high
+    lassign [dict get $means $scene] probe_mean top_mean
     set move [expr {$shift * [dict get $step $scene]}]
     set width [expr {max($width, max($probe_high + $move, $top_high) - min($probe_low + $move, $top_low))}]
+    set offset [expr {max($offset, abs($probe_mean + $move - $top_mean))}]
   }
-  if {$best_width eq "" || $width < $best_width - 0.5} {
-    set best_shift $shift
-    set best_width $width
-  }
+  return [list $width $offset]
 }
-if {$best_shift > 0} {
-  foreach probe $probes {
-    pad_pin $probe/noc_clk $best_shift
+proc best_shift {} {
+  global scenes
+  set windows [dict create]
+  set means [dict create]
+  foreach scene $scenes {
+    dict set windows $scene [strip_window $scene]
+    dict set means $scene [strip_means $scene]
   }
-} elseif {$best_shift < 0} {
-  foreach root $class_roots {
-    if {[$block findInst $root] ne "NULL"} {
-      pad_pin $root/A [expr {-$best_shift}]
+  set best ""
+  for {set shift -12} {$shift <= 12} {incr shift} {
+    lassign [shift_figures $windows $means $shift] width offset
+    set within [expr {$width <= $::env(NTM_ECO_SPREAD)}]
+    set key [expr {$within ? [list 0 $offset $width] : [list 1 $width $offset]}]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0] ||
+        ([lindex $key 0] == [lindex $best 0] && ([lindex $key 1] < [lindex $best 1] - 0.5 ||
+          (abs([lindex $key 1] - [lindex $best 1]) <= 0.5 && [lindex $key 2] < [lindex $best 2])))} {
+      set best [concat $key $shift]
+    }
+  }
+  return $best
+}
+proc apply_shift {shift} {
+  global probes class_roots block
+  if {$shift > 0} {
+    foreach probe $probes {
+      pad_pin $probe/noc_clk $shift
+    }
+  } elseif {$shift < 0} {
+    foreach root $class_roots {
+      if {[$block findInst $root] ne "NULL"} {
+        pad_pin $root/A [expr {-$shift}]
+      }
     }
   }
 }
-utl::info FLW 974 [format "%d delay buffers in front of the probes and the class roots, shift %d, predicted spread %.1f ps" \
-  $::pads $best_shift $best_width]
+report_means "Level"
+# A chain of delay buffers moves the clock by less than the first buffer of one did in run t26 (a shift of 4
+# was predicted at 85.0 ps of spread and gave 88.4), so the shift is taken again on the arrivals it gave,
+# until none is better.
+set total_shift 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [best_shift] outside figure_1 figure_2 shift
+  if {$shift == 0} {
+    break
+  }
+  if {$total_shift != 0 && ($shift > 0) != ($total_shift > 0)} {
+    utl::info FLW 977 "Round $round would turn the shift back by $shift buffers, so it stands at $total_shift"
+    break
+  }
+  apply_shift $shift
+  incr total_shift $shift
+  utl::info FLW 978 "Round $round: $shift delay buffers in front of each [expr {$shift > 0 ? {probe} : {class root}}]"
+}
+utl::info FLW 974 [format "%d delay buffers in front of the probes and the class roots, shift %d" $::pads $total_shift]
+report_means "Balanced"
 report_window "Balanced"
 
 # LANES STAY AS ROUTED

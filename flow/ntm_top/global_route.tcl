@@ -5,6 +5,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(NTM_ROOT)/flow/ntm_top/fastroute.tcl
+if {$::env(NTM_TAP_PADS) > 0} {
+  source $::env(NTM_ROOT)/flow/ntm_top/tap_pads.tcl
+}
 
 # SPINE SPACING
 # The spine's and the branch's nets keep a free M6 and M7 track on each side. Beside the top region the
