@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_WORK) NTM_PROBE_VIEWS=$(TOP_PROBE_VIEWS) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(REV) NTM_REVISION=$(REV) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-lanes top-final top-early \
 	top-clock-report top-congestion
 
 # The top needs the probe's abstract. A missing view stops here rather than in synthesis.
@@ -60,7 +60,7 @@ top-route: top-grt
 TOP_ECO_HOLD_MARGIN ?= 14
 top-eco: top-route
 	cd $(TOP_RESULTS) && if [ ! -f 5_route_pre_eco.odb ] || [ 5_2_route.odb -nt 5_route_pre_eco.odb ]; then \
-		cp 5_route.odb 5_route_pre_eco.odb && rm -f 6_* 5_route_eco.done; fi
+		cp 5_route.odb 5_route_pre_eco.odb && rm -f 6_* 5_route_eco.done 5_route_lanes.done; fi
 	if [ ! -f $(TOP_RESULTS)/5_route_eco.done ]; then \
 		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_pre_eco.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
@@ -68,6 +68,19 @@ top-eco: top-route
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
 			NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef NTM_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
 		touch $(TOP_RESULTS)/5_route_eco.done; fi
+
+# Lanes that left M6 on the routed top are routed again inside guides on M6 (eco_lanes.tcl). The clock ECO's
+# database is kept as 5_route_clock_eco.odb, and this stage starts from it whenever it runs.
+top-eco-lanes: top-eco
+	if [ ! -f $(TOP_RESULTS)/5_route_lanes.done ]; then \
+		cd $(TOP_RESULTS) && if [ ! -f 5_route_clock_eco.odb ] || [ 5_route.odb -nt 5_route_clock_eco.odb ]; then \
+			cp 5_route.odb 5_route_clock_eco.odb; fi && rm -f 6_* && cd $(CURDIR) && \
+		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_clock_eco.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_clock_eco.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
+		> $(TOP_LOGS)/5_5_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_5_extract.log; exit 1; }; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_lanes.tcl RUN_LOG_NAME_STEM=5_5_eco_lanes \
+			NTM_LANES_SPEF=$(TOP_RESULTS)/5_route_clock_eco.spef && \
+		touch $(TOP_RESULTS)/5_route_lanes.done; fi
 
 # The GDS merges the routed probe's own. Without it the top stops at 6_final.odb.
 TOP_PROBE_GDS ?= $(TOP_PROBE_VIEWS)/6_final.gds
@@ -86,7 +99,7 @@ top-final:
 	done
 	test -f $(TOP_RESULTS)/6_final.gds || { $(TOP_ORFS) do-finish && $(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) do-gds; }
 else
-top-final: top-eco
+top-final: top-eco-lanes
 ifneq ($(wildcard $(TOP_PROBE_GDS)),)
 	$(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) finish
 else

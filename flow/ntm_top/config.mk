@@ -163,6 +163,13 @@ export NTM_ECO_SE_GROUP ?= 12
 # top's registers may accept while it brings their mean arrivals together (eco_clock.tcl). The model read 7.0 ps
 # above flat timing at SS and 2.1 ps at FF in run t26 (88.4 and 80.0 ps against 81.4 and 77.9); the target is 100.
 export NTM_ECO_SPREAD ?= 90
+# Lane nets with a load over this slew (ps, extracted, either corner) are routed again on M6 after the clock ECO
+# (eco_lanes.tcl); sign-off's limit is 320 ps. A trial at 280 ps on t27 routed 252 nets again to no violation and
+# left 50 pins over 320 ps in the flow's own extraction (worst 358.4 ps, from 552.2).
+export NTM_LANE_ECO_SLEW ?= 250
+# Delay buffers in front of each probe scan input, in the same step (flat timing of t27: hold -2.3 ps at FF on a
+# probe's first scan register)
+export NTM_ECO_SCAN_IN_PADS ?= 1
 # The top's global route step is its own (global_route.tcl, run by make top-grt), with its own setup and hold
 # repair and no repair_design: in run t7 the flow's repair_design stopped advancing after 11,000 of 23,232 nets,
 # and the flow's incremental routes after its repairs stop at any overflow. Sign-off judges slew and capacitance.

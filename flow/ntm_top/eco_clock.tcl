@@ -453,12 +453,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+source $::env(NTM_ROOT)/flow/ntm_top/eco_route.tcl
+eco_unroute $touched
 utl::info FLW 975 "Clock ECO: $added cells added, [llength $resized] resized, [dict size $touched] nets routed again\
   ($neighbours of them for the cells beside the new and resized ones)"
 global_route -end_incremental -allow_congestion
@@ -468,35 +464,4 @@ if {$::env(NTM_LANE_GUIDES)} {
 }
 
 # DETAILED ROUTE
-# A pin without an access point (DRT-1231) stops the router. Its net loses its wires and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(NTM_ECO_ROUTE_ITERATIONS) -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
-    utl::error FLW 967 "Detailed route of the ECO failed in attempt $attempt: $message"
-  }
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 968 "DRT-1231 names $pin, which is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 969 "Attempt $attempt: no access point on $pin; net [$net getName] is routed again"
-  }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+eco_route_and_write 5_route_eco_drc.rpt

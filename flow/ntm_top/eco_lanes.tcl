@@ -1,0 +1,132 @@
+# LANE AND SCAN INPUT ECO ON THE ROUTED TOP
+# Sign-off of run t27 found 93 pins over the 320 ps slew limit at SS: 92 lane repeater inputs (up to 552 ps)
+# and one stage register at a lane's end (320.7 ps). Each of those lanes is driven by a BUFx12f and had left
+# its lane for M2 or M4 in a band: lane_drain_data[648]_5 ran 189 um on M2, where its neighbour
+# lane_drain_data[649]_5 ran 176 um on M6 and met the limit. So every net driven by a lane cell that has a
+# load over NTM_LANE_ECO_SLEW ps, read on the extracted routed database at SS and FF, loses its wires and is
+# routed again inside guides on M6 along its lane (lane_guides.tcl).
+# Flat timing of t27 met hold at every tap register after the tap pads, but missed it by 2.3 ps at FF on the
+# first register of a probe's scan chain behind scan_in[12] (u_probe_3/u_counter.totals[344], SI), for the
+# reason the tap inputs did: the top's own timing counts the port's budget from its registers' arrival and the
+# flat script from the strip's. Each probe scan input gets NTM_ECO_SCAN_IN_PADS buffers of NTM_TAP_PAD_CELL in
+# front of its pin (15 to 17 ps each at FF), placed beside the pin's driver; no other cell moves.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_clock_eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(NTM_LANES_SPEF)
+}
+set block [ord::get_db_block]
+source $::env(NTM_ROOT)/flow/ntm_top/eco_route.tcl
+
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    utl::error FLW 930 "No timing pin for [$iterm getName]"
+  }
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+      utl::error FLW 931 "No $property at [$iterm getName]: '$value'"
+    }
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+proc select_lanes {limit} {
+  set block [ord::get_db_block]
+  set selected [dict create]
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match lane_* [[$driver getInst] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [pin_slew $iterm]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        dict set selected [$net getName] $net
+      }
+    }
+  }
+  return [list $selected $worst]
+}
+
+lassign [select_lanes $::env(NTM_LANE_ECO_SLEW)] selected worst
+utl::info FLW 932 [format "%d lane nets with a load over %s ps, worst %.1f ps" [dict size $selected] \
+  $::env(NTM_LANE_ECO_SLEW) $worst]
+
+remove_fillers
+global_route -start_incremental
+
+# SCAN INPUT PADS
+set pad_cell $::env(NTM_TAP_PAD_CELL)
+set existing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend existing $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+set scan_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ntm_probe"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend scan_pins $iterm
+    }
+  }
+}
+set pad_nets [dict create]
+set padded 0
+foreach iterm $scan_pins {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 934 "[$iterm getName] has no driving cell"
+  }
+  dict set pad_nets [$net getName] $net
+  set location [lmap value [[$driver getInst] getLocation] { $block dbuToMicrons $value }]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  for {set index 0} {$index < $::env(NTM_ECO_SCAN_IN_PADS)} {incr index} {
+    incr padded
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name scan_in_pad_$padded -net_name scan_in_pad_$padded
+  }
+}
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $existing {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[string match scan_in_pad_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set pad_nets [$net getName] $net
+      }
+    }
+  }
+}
+utl::info FLW 935 "[llength $scan_pins] probe scan inputs, $padded pads of $pad_cell, [dict size $pad_nets] nets routed again"
+eco_unroute $pad_nets
+
+# LANES
+eco_unroute $selected
+global_route -end_incremental -allow_congestion
+set ::lane_guide_only $selected
+source $::env(NTM_ROOT)/flow/ntm_top/lane_guides.tcl
+
+eco_route_and_write 5_route_lanes_drc.rpt

@@ -1,0 +1,53 @@
+# DETAILED ROUTE OF AN ECO
+# The routed top's ECO stages (eco_clock.tcl, eco_lanes.tcl) end with a detailed route of the whole database, in
+# which only the nets without wires are routed anew. A pin without an access point (DRT-1231) stops the router,
+# even on a net that was not touched (run t20n): its net loses its wires and the route runs again, at most four
+# times. The route's markers go to REPORTS_DIR/DRC_NAME.
+proc eco_detailed_route {drc_name} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/$drc_name -droute_end_iter $::env(NTM_ECO_ROUTE_ITERATIONS) -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
+      utl::error FLW 967 "Detailed route of the ECO failed in attempt $attempt: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 968 "DRT-1231 names $pin, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 969 "Attempt $attempt: no access point on $pin; net [$net getName] is routed again"
+    }
+  }
+}
+
+# Wires off each net of a dict by name, for the incremental global route and the detailed route to take again
+proc eco_unroute {nets} {
+  foreach {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# The ECO's last steps: detailed route, fill, supplies and the routed database
+proc eco_route_and_write {drc_name} {
+  eco_detailed_route $drc_name
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
