@@ -4,7 +4,7 @@ PYTHON_EXE ?= python3
 B0_SRC := $(CURDIR)/build/b0/src
 B0_PATCHES := $(sort $(wildcard $(CURDIR)/eco/b0/*.diff))
 B0_FILES := $(sort $(wildcard $(CURDIR)/eco/b0/rtl/*.sv))
-B0_INPUTS := $(B0_PATCHES) $(B0_FILES) $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/*.sv tests/*.sv designs/*.json) $(wildcard signoff/*.toml constraints/*.sdc constraints/*.tcl)
+B0_INPUTS := $(B0_PATCHES) $(B0_FILES) $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/*.sv tests/*.sv designs/*.json) $(wildcard signoff/*.toml signoff/pending constraints/*.sdc constraints/*.tcl)
 
 .PHONY: b0-src b0-bench probe-signoff-b0
 
