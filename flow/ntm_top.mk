@@ -60,7 +60,7 @@ top-route: top-grt
 TOP_ECO_HOLD_MARGIN ?= 14
 top-eco: top-route
 	cd $(TOP_RESULTS) && if [ ! -f 5_route_pre_eco.odb ] || [ 5_2_route.odb -nt 5_route_pre_eco.odb ]; then \
-		cp 5_route.odb 5_route_pre_eco.odb && rm -f 6_* 5_route_eco.done 5_route_lanes.done; fi
+		cp 5_route.odb 5_route_pre_eco.odb && rm -f 6_* 5_route_eco.done 5_route_lanes_1.done 5_route_lanes_2.done; fi
 	if [ ! -f $(TOP_RESULTS)/5_route_eco.done ]; then \
 		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_pre_eco.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
@@ -69,18 +69,26 @@ top-eco: top-route
 			NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef NTM_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
 		touch $(TOP_RESULTS)/5_route_eco.done; fi
 
-# Lanes that left M6 on the routed top are routed again inside guides on M6 (eco_lanes.tcl). The clock ECO's
-# database is kept as 5_route_clock_eco.odb, and this stage starts from it whenever it runs.
+# Lanes that left M6 on the routed top are routed again inside guides on M6, and each probe scan input gets its
+# pads (eco_lanes.tcl, round 1); lanes still over the slew limit then get twice the spacing (round 2). Each round
+# reads its own extraction. The clock ECO's database is kept as 5_route_clock_eco.odb and round 1's as
+# 5_route_lanes_1.odb, and the step starts from the first whenever it runs.
 top-eco-lanes: top-eco
-	if [ ! -f $(TOP_RESULTS)/5_route_lanes.done ]; then \
-		cd $(TOP_RESULTS) && if [ ! -f 5_route_clock_eco.odb ] || [ 5_route.odb -nt 5_route_clock_eco.odb ]; then \
-			cp 5_route.odb 5_route_clock_eco.odb; fi && rm -f 6_* && cd $(CURDIR) && \
-		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_clock_eco.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_clock_eco.spef \
+	cd $(TOP_RESULTS) && if [ ! -f 5_route_lanes_1.done ]; then \
+		if [ ! -f 5_route_clock_eco.odb ] || [ 5_route.odb -nt 5_route_clock_eco.odb ]; then cp 5_route.odb 5_route_clock_eco.odb; fi; \
+		rm -f 6_* 5_route_lanes_2.done; fi
+	for round in 1 2; do \
+		test -f $(TOP_RESULTS)/5_route_lanes_$$round.done && continue; \
+		start=$$( [ $$round = 1 ] && echo 5_route_clock_eco || echo 5_route_lanes_1 ); \
+		rm -f $(TOP_RESULTS)/6_*; \
+		NTM_EXTRACT_ODB=$(TOP_RESULTS)/$$start.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/$$start.spef \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
-		> $(TOP_LOGS)/5_5_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_5_extract.log; exit 1; }; \
-		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_lanes.tcl RUN_LOG_NAME_STEM=5_5_eco_lanes \
-			NTM_LANES_SPEF=$(TOP_RESULTS)/5_route_clock_eco.spef && \
-		touch $(TOP_RESULTS)/5_route_lanes.done; fi
+		> $(TOP_LOGS)/5_5_extract_$$round.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_5_extract_$$round.log; exit 1; }; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_lanes.tcl RUN_LOG_NAME_STEM=5_5_eco_lanes_$$round \
+			NTM_LANES_ROUND=$$round NTM_LANES_SPEF=$(TOP_RESULTS)/$$start.spef || exit 1; \
+		if [ $$round = 1 ]; then cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_lanes_1.odb; fi; \
+		touch $(TOP_RESULTS)/5_route_lanes_$$round.done; \
+	done
 
 # The GDS merges the routed probe's own. Without it the top stops at 6_final.odb.
 TOP_PROBE_GDS ?= $(TOP_PROBE_VIEWS)/6_final.gds

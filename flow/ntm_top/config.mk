@@ -167,9 +167,12 @@ export NTM_ECO_SPREAD ?= 90
 # (eco_lanes.tcl); sign-off's limit is 320 ps. A trial at 280 ps on t27 routed 252 nets again to no violation and
 # left 50 pins over 320 ps in the flow's own extraction (worst 358.4 ps, from 552.2).
 export NTM_LANE_ECO_SLEW ?= 250
-# Delay buffers in front of each probe scan input, in the same step (flat timing of t27: hold -2.3 ps at FF on a
-# probe's first scan register)
-export NTM_ECO_SCAN_IN_PADS ?= 1
+# Delay buffers in front of each probe scan input, in the same step: flat timing of t27 missed hold by 2.3 ps at
+# FF on a probe's first scan register, and with one pad b0's top (t28) missed it by 2.9 ps at FF against b0's view;
+# one pad in each round
+export NTM_ECO_SCAN_IN_PADS ?= 1 1
+# Round 2 of that step: lane nets with a load still over this slew get twice the spacing on M6 and M7
+export NTM_LANE_NDR_SLEW ?= 290
 # The top's global route step is its own (global_route.tcl, run by make top-grt), with its own setup and hold
 # repair and no repair_design: in run t7 the flow's repair_design stopped advancing after 11,000 of 23,232 nets,
 # and the flow's incremental routes after its repairs stop at any overflow. Sign-off judges slew and capacitance.

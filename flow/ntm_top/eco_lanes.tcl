@@ -10,8 +10,13 @@
 # reason the tap inputs did: the top's own timing counts the port's budget from its registers' arrival and the
 # flat script from the strip's. Each probe scan input gets NTM_ECO_SCAN_IN_PADS buffers of NTM_TAP_PAD_CELL in
 # front of its pin (15 to 17 ps each at FF), placed beside the pin's driver; no other cell moves.
+# The step runs in two rounds, each on its own extraction: round 1 on the clock ECO's database, round 2 on round
+# 1's. In round 2 the lane nets still over NTM_LANE_NDR_SLEW ps are on M6 already, and their slew is the wire's own
+# (t28: heads of 236 to 262 um, channel segments of 197 to 213 um, up to 391 ps at sign-off behind a BUFx12f), so
+# they are routed again with twice the spacing on M6 and M7, which takes coupling capacitance off them.
+set round $::env(NTM_LANES_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_clock_eco.odb 5_route.sdc
+load_design [dict get {1 5_route_clock_eco.odb 2 5_route_lanes_1.odb} $round] 5_route.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(NTM_LANES_SPEF)
@@ -61,72 +66,85 @@ proc select_lanes {limit} {
   return [list $selected $worst]
 }
 
-lassign [select_lanes $::env(NTM_LANE_ECO_SLEW)] selected worst
-utl::info FLW 932 [format "%d lane nets with a load over %s ps, worst %.1f ps" [dict size $selected] \
-  $::env(NTM_LANE_ECO_SLEW) $worst]
+set limit [expr {$round == 1 ? $::env(NTM_LANE_ECO_SLEW) : $::env(NTM_LANE_NDR_SLEW)}]
+lassign [select_lanes $limit] selected worst
+utl::info FLW 932 [format "Round %d: %d lane nets with a load over %s ps, worst %.1f ps" $round [dict size $selected] \
+  $limit $worst]
 
 remove_fillers
 global_route -start_incremental
 
 # SCAN INPUT PADS
-set pad_cell $::env(NTM_TAP_PAD_CELL)
-set existing {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend existing $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-set scan_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ntm_probe"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend scan_pins $iterm
+# NTM_ECO_SCAN_IN_PADS gives the pads of each round
+set scan_pads [lindex $::env(NTM_ECO_SCAN_IN_PADS) [expr {$round - 1}]]
+set pad_prefix [expr {$round == 1 ? "scan_in_pad" : "scan_in_pad_$round"}]
+if {$scan_pads ne "" && $scan_pads > 0} {
+  set pad_cell $::env(NTM_TAP_PAD_CELL)
+  set existing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend existing $inst
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-set pad_nets [dict create]
-set padded 0
-foreach iterm $scan_pins {
-  set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    utl::error FLW 934 "[$iterm getName] has no driving cell"
-  }
-  dict set pad_nets [$net getName] $net
-  set location [lmap value [[$driver getInst] getLocation] { $block dbuToMicrons $value }]
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  for {set index 0} {$index < $::env(NTM_ECO_SCAN_IN_PADS)} {incr index} {
-    incr padded
-    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] -location $location \
-      -buffer_name scan_in_pad_$padded -net_name scan_in_pad_$padded
-  }
-}
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-foreach inst $existing {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[string match scan_in_pad_* [$inst getName]]} {
+  set scan_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ntm_probe"} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set pad_nets [$net getName] $net
+      if {[string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend scan_pins $iterm
       }
     }
   }
+  set pad_nets [dict create]
+  set padded 0
+  foreach iterm $scan_pins {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 934 "[$iterm getName] has no driving cell"
+    }
+    dict set pad_nets [$net getName] $net
+    set location [lmap value [[$driver getInst] getLocation] { $block dbuToMicrons $value }]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    for {set index 0} {$index < $scan_pads} {incr index} {
+      incr padded
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] -location $location \
+        -buffer_name ${pad_prefix}_$padded -net_name ${pad_prefix}_$padded
+    }
+  }
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  foreach inst $existing {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    if {[regexp "^${pad_prefix}_\\d+\$" [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set pad_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  utl::info FLW 935 "[llength $scan_pins] probe scan inputs, $padded pads of $pad_cell, [dict size $pad_nets] nets routed again"
+  eco_unroute $pad_nets
 }
-utl::info FLW 935 "[llength $scan_pins] probe scan inputs, $padded pads of $pad_cell, [dict size $pad_nets] nets routed again"
-eco_unroute $pad_nets
 
 # LANES
+if {$round == 2} {
+  create_ndr -name lane_spacing -spacing {M6 0.064 M7 0.064}
+  foreach {name net} $selected {
+    assign_ndr -ndr lane_spacing -net $name
+  }
+  utl::info FLW 936 "[dict size $selected] lane nets with twice the spacing on M6 and M7"
+}
 eco_unroute $selected
 global_route -end_incremental -allow_congestion
 set ::lane_guide_only $selected
 source $::env(NTM_ROOT)/flow/ntm_top/lane_guides.tcl
 
-eco_route_and_write 5_route_lanes_drc.rpt
+eco_route_and_write 5_route_lanes_${round}_drc.rpt
