@@ -73,11 +73,15 @@ top-eco: top-route
 # pads (eco_lanes.tcl, round 1); lanes still over the slew limit then get twice the spacing (round 2). Each round
 # reads its own extraction. The clock ECO's database is kept as 5_route_clock_eco.odb and round 1's as
 # 5_route_lanes_1.odb, and the step starts from the first whenever it runs.
+# Round 2 stays out by default: in run t29 its route of 134 lanes with twice the spacing stood at 21,486, 10,196
+# and 8,687 violations after three iterations (4,722 of them metal spacing on M6), where round 1's had ended at 0
+# after five, and it was stopped. TOP_LANE_ROUNDS="1 2" runs it.
+TOP_LANE_ROUNDS ?= 1
 top-eco-lanes: top-eco
 	cd $(TOP_RESULTS) && if [ ! -f 5_route_lanes_1.done ]; then \
 		if [ ! -f 5_route_clock_eco.odb ] || [ 5_route.odb -nt 5_route_clock_eco.odb ]; then cp 5_route.odb 5_route_clock_eco.odb; fi; \
 		rm -f 6_* 5_route_lanes_2.done; fi
-	for round in 1 2; do \
+	for round in $(TOP_LANE_ROUNDS); do \
 		test -f $(TOP_RESULTS)/5_route_lanes_$$round.done && continue; \
 		start=$$( [ $$round = 1 ] && echo 5_route_clock_eco || echo 5_route_lanes_1 ); \
 		rm -f $(TOP_RESULTS)/6_*; \

@@ -767,6 +767,46 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 198 after the flow's route
      - 120 slew pins at SS (timing group; t25 591)
+   * - t27
+     - 93b92aa from an empty results folder on p24's views (752f87d), 8 threads
+     - ntm_top a0
+     - final, GDS; whole sign-off s34
+     - +29.0 (s34); +2.8 at global route after its repair; +35.6 routed before the ECO
+     - 0
+     - +4.4 at FF (s34)
+     - 0
+     - 0 after the ECO's route (79 after the flow's)
+     - 93 slew pins at SS (lanes off M6); flat: SS pass, FF hold -2.3 ps at one scan input; skew 76.4 / 63.5 ps
+   * - s34
+     - 93b92aa, t27's build
+     - ntm_top a0
+     - whole sign-off run: SIGNOFF FAIL, 26 passed; routing and slack failed on their stale pending rows only; electrical open
+     - +29.0
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0; no drc marker, no LVS short
+     - 93 slew pins at SS, worst 552 ps; power 407.08 mW
+   * - t28
+     - 78fc180: t27's clock ECO database, then the lane and scan input step (round 1), 8 threads
+     - ntm_top a0
+     - final, GDS; whole sign-off s35
+     - +75.1 (s35)
+     - 0
+     - +7.4 (s35)
+     - 0
+     - 0 after the step's route
+     - 58 slew pins at SS, worst 391 ps; flat timing PASS at SS and FF (skew 77.7 and 64.0 ps)
+   * - s35
+     - 78fc180 (pending of e3158e6), t28's build
+     - ntm_top a0
+     - whole sign-off run: SIGNOFF OPEN, 28 passed; open: electrical
+     - +75.1
+     - 0
+     - +7.4
+     - 0
+     - 0; no drc marker, no LVS short
+     - 58 slew pins at SS; b0's top on t28 (timing only, stopped): hold -2.9 ps at FF on scan_in[14] into u_probe_3
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
@@ -774,4 +814,4 @@ Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_cloc
 ``p19_probe.rst`` (p17 to p19x), ``t8_top.rst`` (t8 to t11), ``p20_probe.rst`` (p20a, p20b and p21),
 ``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
 (t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
-end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26).
+end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26), ``t27_top.rst`` (t27, s34, t28, s35 and t29).
