@@ -125,3 +125,46 @@ Flat timing of t28 (``make check-flat-timing REV=a0`` on s35's netlist and paras
 
 The flat check passes at both corners for the first time: setup, hold and a noc_clk skew within 100 ps across all
 55,394 register pins of the strip.
+
+s35, the whole sign-off run of t28
+----------------------------------
+
+``signoff run signoff/ntm_top.toml -D rev=a0 -j 6 --record`` on t28 (51 minutes, drc included), with the pending rows
+of e3158e6::
+
+    OPEN  electrical   fail slew/func/SS: 58 pins over; worst lane_buf_2_171/A 0.3906 ns (at most 0.32)
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN ntm_top-a0 (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... setup_slack_ns=0.075144 hold_slack_ns=0.007409 ... power_mw=407.08
+
+The 58 pins are all lane repeater inputs on lanes that now run on M6 (lengths per layer from t28's routed DEF):
+heads from the north band of 236 to 262 um (about 150 um of M6 and 96 of M7, up to 391 ps) and channel segments of
+197 to 213 um (about 184 um of M6, up to 363 ps), each behind a BUFx12f. Their slew is the wire's own.
+
+b0's top on t28 (``make top-final REV=b0``, 11 minutes) was put to its sign-off run from the patched copy. Its
+[frozen] table had taken a0's final database as the start, which the command refuses since b0's top is that very
+layout (``error run: frozen.start is the final layout itself``); 945b6e3 takes a0's detailed route instead, and
+[frozen] then passed (pins, pin order, outline). The run was stopped after its timing checks to free the cores::
+
+    FAIL  electrical   fail slew/func/SS: 58 pins over; worst lane_buf_2_171/A 0.3906 ns
+    FAIL  slack        fail hold/func/FF: -0.002903 ns (at least 0), scan_in[14] to u_probe_3/scan_in[2]; 4 of 12525 endpoints miss
+
+b0's probe view asks 10.3 ps more hold at that scan input than a0's (a0's top: +7.4 ps).
+
+t29: round 2 of the lane step
+-----------------------------
+
+aa3c594 adds a second round on round 1's database and extraction: a second pad on each probe scan input (for b0's
+hold above) and twice the spacing on M6 and M7 for the lanes still over 290 ps. t28's database stood in as round 1
+(the same script, one pad)::
+
+    [INFO FLW-0932] Round 2: 134 lane nets with a load over 290 ps, worst 390.6 ps
+    [INFO FLW-0936] 134 lane nets with twice the spacing on M6 and M7
+    detailed route: 21,486, 10,196, 8,687 violations  (M6: 4,722 metal spacing, 1,489 shorts; V6: 822 cut spacing)
+
+Round 1's route had ended at 0 after five iterations; this one was stopped after three, and c888777 leaves round 2
+out by default (``TOP_LANE_ROUNDS``). A trial of the same spacing on a copy of t28 at 3 threads stood at 20,654 after
+its first iteration. The a0 top's results were put back to t28's (its round 1 database, finished again by make).
+
+Pictures: ``t28_top_routed.png`` (t28's routed top, drawn by ``scripts/layout_picture.py`` from its DEF with the
+probe's abstract) and ``t27_congestion.png`` (the congestion map of t27's global route, with the tap pads).

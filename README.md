@@ -14,10 +14,10 @@ response's payload in its trace record.
 the trace buffers at the west and east edges, the register files north of center with a 4.32 um routing channel
 above them, the tap registers along the south edge.*
 
-![ntm_top routed, run t17](runs/t17_top_routed.png)
+![ntm_top routed, run t28](runs/t28_top_routed.png)
 
-*The strip after detailed routing (run t17, 1,505.95 x 102.87 um): eight probes around the top region, with the
-north band above them.*
+*The strip after detailed routing and its ECO steps (run t28, 1,505.95 x 102.87 um): eight probes around the top
+region, with the north band above them and the tap pads in the south band below.*
 
 ## Targets and results
 
@@ -33,7 +33,9 @@ c05ff7c to global route and of 76f9275 and d333639 after it, on p22's views), th
 On the current build machine (replaced again before run p24) both probes were built again from b7204b8 as p24 and
 b8 and signed off in s29 and s30 (SIGNOFF PASS, 29 checks each, p22's and b6's figures). The top's figures marked t25
 come from b7204b8 on p24's views (run record t25), read with the sign-off command's timing group only; t25 led to
-the fixes of addfa32 to 752f87d, which run t26 builds.
+the fixes of addfa32 to 752f87d, which run t26 builds. The top's current figures come from t27 (93b92aa, built
+whole on p24's views of 752f87d) and t28 (78fc180: t27's clock ECO database and the lane and scan input step), signed
+off in s35 (SIGNOFF OPEN, only the slew check open) and read by flat timing with s32's probe (run record t27).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,20 +59,22 @@ the fixes of addfa32 to 752f87d, which run t26 builds.
 | top size (own logic) | about 12,000 cells | 8,095 cells in the top region after placement, with port buffers, 2,760 lane repeaters and 996 head buffers in the bands and channels | t17, `scripts/channels.py` |
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
 | noc_clk insertion delay (register arrival) | stated for integration | the top's registers at 613.6 ps mean at SS, 496.2 at TT and 434.4 at FF; the spine reaches the eight probe pins at 302.7 to 320.6 ps at SS and 223.8 to 233.8 ps at FF | t17, extracted, no OCV |
-| top global route | no overflow | 0; setup +0.3 ps and hold +5.0 ps after its repair; M6 guides at the top region's edges 48% of the free tracks over the probes | t24 |
-| top detailed route | no violation | 0 after the clock ECO's route (189 after the flow's four passes in t25, 130 in t21); sign-off of t21: no rule violation, no LVS short, no drc marker on the 333 windows that the deck ran (t17: 2,939, 71 and 566) | t25; t21, sign-off |
-| top routed timing | setup at SS, hold at SS and FF | t26: setup -10.6 ps at SS on 2 endpoints, hold met at every corner, 120 pins over the slew limit, on a route that its ECO left with 1,457 violations; t25 (clean route): setup -103.7 ps at SS on 34 endpoints (u_stage_7.ts_count[35], a timestamp lane on M2 along the north band), hold met, 591 pins (t21: -333.3 ps, hold -19.3 ps at FF, 858 pins) | t26 and t25, sign-off command's timing group |
+| top global route | no overflow | 0, with 14,832 tap pads; setup +2.8 ps and hold +5.0 ps after its repair | t27 |
+| top detailed route | no violation | 0 after the clock ECO's route and after the lane step's (79 after the flow's three passes); sign-off: no rule violation, no LVS short, no drc marker | t27, t28; s34, s35 |
+| top routed timing | setup at SS, hold at SS and FF | setup +75.1 ps, hold +7.4 ps, every corner and mode; 58 pins over the 320 ps slew limit at SS, worst lane_buf_2_171/A at 391 ps (t27: +29.0, +4.4 and 93 pins, worst 552 ps; t25: -103.7 ps and 591 pins) | s35 on t28; s34 on t27 |
 | top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
-| noc_clk skew across the hierarchy | 100 ps | t26: 81.4 ps at SS and 77.9 ps at FF over 55,394 register pins, flat setup -10.6 ps at SS, hold -20.8 ps at SS and -25.4 ps at FF at the probes' tap capture registers, DR-19.1's nets positive. t25: 104.8 ps at SS and 98.1 ps at FF (t21: 133.3 and 113.1): probes' registers 579.9 to 658.6 ps, the top's 648.2 to 684.7 ps at SS, the probes 44 ps earlier than the clock ECO's model because the probe's views counted a driving cell on its clock pin (fixed in 752f87d); flat setup -103.7 ps at SS, hold -15.6 at FF; DR-19.1's unstaged nets positive at both corners | t26 and t25 with s32's netlist, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: not signed off, last whole run t21 (SIGNOFF FAIL: slack and electrical open), t25 read by the timing group only (slack and electrical open); top b0: built from t25, not signed off | s29; s30; t21, t25; [signoff/pending](signoff/pending) |
+| noc_clk skew across the hierarchy | 100 ps | 77.7 ps at SS and 64.0 ps at FF over 55,394 register pins; flat setup +15.7 ps at SS and +281.9 at FF, hold +27.1 ps at SS and +2.0 at FF: PASS at both corners; DR-19.1's unstaged nets positive (t27: hold -2.3 ps at FF at one probe scan input; t26: hold -25.4 ps at FF at 4,919 tap registers; t25: skew 104.8 ps) | t28 with s35's and s32's netlists, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: SIGNOFF OPEN, 28 checks pass, electrical (slew) open; top b0: built from t28, not signed off (its first sign-off run stopped after its timing: the same slew pins and hold -2.9 ps at FF on one scan input against b0's view) | s32; s33; s35; [signoff/pending](signoff/pending) |
 
 ## Status
 
 Closed: the trial netlist at full size; the second review's cases (design review DR-12 to DR-16); the first full
 pass; the AHB-Lite reset (DR-18); the b0 probe as an ECO on the a0 probe, signed off; the hand-off views and the
-integration notes; the broadcast register stage in the specification, review (DR-19), RTL and bench. Open: the a0
-top's sign-off misses, the b0 top's sign-off (built from t25 and compared equal in outline and pins, not signed
-off), and the release, each miss in signoff/pending.
+integration notes; the broadcast register stage in the specification, review (DR-19), RTL and bench; flat timing
+of the strip with the a0 probe (setup, hold and noc_clk skew within 100 ps at SS and FF, run t28). Open: the a0
+top's slew check (its only open sign-off check, s35), the b0 top's sign-off (built from t28, the same slew pins and
+one hold miss of 2.9 ps at FF against b0's view), flat timing with the b0 probe, and the release, each in
+signoff/pending. Neither top is signed off.
 
 - RTL. The RTL was frozen at 0524d00. Two changes came since, each asked for by a report. A review of the AHB-Lite
   reset (design review DR-18, 59dd58c): the slave drives HREADYOUT high with OKAY in reset, keeps an address phase
@@ -128,6 +132,19 @@ off), and the release, each miss in signoff/pending.
   1,043 hold buffers went once the corrected views moved the probes' outputs earlier), and the resizer's hold repair stopped on a fault of
   its own (RSZ-3009, handled by b2a0625 and 6f025ef). Read with the sign-off command's timing group on that route, t26 misses setup by 10.6 ps at SS on 2 endpoints
   (u_stage_7.cfg_wdata[2]), meets hold at every corner and has 120 slew pins (run record t25).
+- t27 (93b92aa) is the top built whole on the corrected views, from an empty results folder; t28 (78fc180) adds the
+  lane and scan input step on t27's clock ECO database (run record t27). Flat timing of t26 had missed hold by 25.4 ps
+  at FF at 4,919 tap registers that the top's own timing met: the top's port budgets count from its own registers,
+  which stood 25 ps after the probes' at FF, while flat timing counts from the whole strip's, and the view does not
+  derate the probe's tree. Every tap input now takes three BUFx2 in front of its probe pin before the global route
+  (the tap paths had +239 ps of setup at SS), and the clock ECO brings the probes' mean register arrival to the
+  top's. t27's global route had no overflow, its ECO's route ended at 0 violations, and its sign-off (s34) found no
+  routing violation, drc marker or LVS short, setup +29.0 ps and hold +4.4 ps, and 93 slew pins on lanes that had
+  left M6 for M2 and M4. t28 routes those lanes again inside M6 guides and pads each probe scan input (t27's flat
+  hold missed by 2.3 ps at one of them): s35 ends SIGNOFF OPEN with 28 checks passed and only electrical open (58
+  slew pins, worst 391 ps, on lane segments of about 200 to 260 um of M6 and M7 behind a BUFx12f), and flat timing
+  passes at both corners for the first time. t29, twice the spacing on 134 of those lanes (round 2 of the lane
+  step), did not route (8,687 violations after three iterations) and was stopped; the round is off by default.
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
 - Hand-off. `make handoff REV=a0` writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and stand-alone
