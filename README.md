@@ -22,20 +22,17 @@ region, with the north band above them and the tap pads in the south band below.
 ## Targets and results
 
 Figures are from the runs named, recorded in [runs/](runs/README.rst). The sign-off figures of the last whole runs
-are in [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`). Mutant and coverage figures are
-from the top's whole sign-off run of t17 (sources of 18ecced). The a0 probe's figures come from p21 (13de399),
-built again as p22 from 890e181 on a new build machine with the same figures and signed off in s24; the b0
-probe's from b5 (bae82b8 and a8d2401), built again as b6 from 890e181 and signed off in s25; the top's from t17
-(flow of 92d5575, RTL of 59dd58c, on p21's routed views, sign-off from 18ecced). Both probes are signed off; the
-a0 top is OPEN and the b0 top is not built, with every miss in [signoff/pending](signoff/pending). The RTL of
-2f10d55 adds the broadcast stage (DR-19); the top's routed figures below come from run t21 (RTL of 2f10d55, flow of
-c05ff7c to global route and of 76f9275 and d333639 after it, on p22's views), the first routed top with that stage.
-On the current build machine (replaced again before run p24) both probes were built again from b7204b8 as p24 and
-b8 and signed off in s29 and s30 (SIGNOFF PASS, 29 checks each, p22's and b6's figures). The top's figures marked t25
-come from b7204b8 on p24's views (run record t25), read with the sign-off command's timing group only; t25 led to
-the fixes of addfa32 to 752f87d, which run t26 builds. The top's current figures come from t27 (93b92aa, built
-whole on p24's views of 752f87d) and t28 (78fc180: t27's clock ECO database and the lane and scan input step), signed
-off in s35 (SIGNOFF OPEN, only the slew check open) and read by flat timing with s32's probe (run record t27).
+are in [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`). The figures of this table come from
+these commits and runs:
+
+- Probes: p21 (13de399) and b5 (bae82b8, a8d2401) first, built again on each new build machine with the same
+  figures, last as p24 and b8 (b7204b8) and signed off in s29, s30, s32 and s33 (d2e24ac, SIGNOFF PASS, 29 checks
+  each); their views were written again with 752f87d.
+- Top: t27 (93b92aa, built whole on p24's views) and t28 (78fc180, t27's clock ECO database and the lane and scan
+  input step), signed off in s35 (SIGNOFF OPEN: only the slew check open) and read by flat timing with s32's probe
+  (run record t27). Rows that name earlier runs (t17, t21, t25) keep those runs' figures. Mutant and coverage figures
+  of the top are from t17's whole run (sources of 18ecced); s34 and s35 passed both checks again.
+- Both probes are signed off; neither top is, with every miss in [signoff/pending](signoff/pending).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,7 +52,7 @@ off in s35 (SIGNOFF OPEN, only the slew check open) and read by flat timing with
 | scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (851, 851 and 852 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p21; b5; t17 with p21's netlist, `make check-scan-top` |
 | probe power and IR drop | 1.5% per level | a0 49.8 mW, b0 50.3 mW; IR drop 0.64% (VDD) and 0.57% (VSS) in a0 | s22; s23; p21 |
 | SLVT share | at most 35% of cells | probe a0 6.0%, b0 5.7%, top 9.0% | p21; b5; t17, `scripts/vt_mix.py` |
-| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins identical (b0's top is a0's routed top with b0's probe views and GDS) | b8 against p24; t25's b0 top against t25, `compare_revisions.py` |
+| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins identical (b0's top is a0's routed top with b0's probe views and GDS) | b8 against p24; t28's b0 top against t28, `compare_revisions.py` |
 | top size (own logic) | about 12,000 cells | 8,095 cells in the top region after placement, with port buffers, 2,760 lane repeaters and 996 head buffers in the bands and channels | t17, `scripts/channels.py` |
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
 | noc_clk insertion delay (register arrival) | stated for integration | the top's registers at 613.6 ps mean at SS, 496.2 at TT and 434.4 at FF; the spine reaches the eight probe pins at 302.7 to 320.6 ps at SS and 223.8 to 233.8 ps at FF | t17, extracted, no OCV |
@@ -194,7 +191,9 @@ signoff/pending. Neither top is signed off.
     make probe-signoff-b0     sign-off of the b0 probe, run from the patched copy
     make freeze-ram     the trigger-to-freeze check on the trace RAM writes
     make top-place      ntm_top through placement, with the probe's views; top-cts, top-grt, top-route,
-                        top-eco (clock balance, slew, setup and hold on the routed top) and top-final per stage
+                        top-eco (clock balance, slew, setup and hold on the routed top), top-eco-lanes (lanes
+                        off M6 routed again on M6, pads on the probes' scan inputs; TOP_LANE_ROUNDS="1 2" adds
+                        the spaced round of t29) and top-final per stage
     make top-congestion the congestion map of the top's global route
     make checks         the project's own checks for both revisions (scripts/checks.mk)
     make handoff        GDS, netlist, LEF, Liberty, SPEF and SDC of both levels for chip integration (REV=a0 or b0)
