@@ -168,3 +168,24 @@ its first iteration. The a0 top's results were put back to t28's (its round 1 da
 
 Pictures: ``t28_top_routed.png`` (t28's routed top, drawn by ``scripts/layout_picture.py`` from its DEF with the
 probe's abstract) and ``t27_congestion.png`` (the congestion map of t27's global route, with the tap pads).
+
+b0's top on t28: s36 and flat timing
+------------------------------------
+
+``make top-final REV=b0`` (t28's routed database with b8's views and GDS), and ``scripts/compare_revisions.py`` on
+the two tops::
+
+    compare_revisions: PASS, outline and 5460 pins (5922 shapes) identical
+
+Flat timing with b8's probe in every instance (``make check-flat-timing REV=b0`` on s36's and s33's netlists and
+parasitics)::
+
+    corner slow: setup 11.4 ps, hold 14.0 ps; skew 77.4 ps; flat_timing: PASS, slow
+    corner fast: setup 281.9 ps, hold -11.9 ps; skew 56.3 ps; flat_timing: FAIL, hold slack -11.9 ps
+    u_probe_0/u_regs.address_q[7]/D   -11.93     u_probe_0/u_regs.write_q/D   -10.92
+    noc_clk part top: 3250 register pins at 402.6 to 443.7 ps
+    noc_clk part u_probe_0: 6667 register pins at 417.3 to 458.9 ps   (a0's probe: 391.0 to 448.9 ps)
+
+b0's probe tree reaches its first registers 25.7 ps later at FF than a0's (view: late_min 150.1 against 124.4 ps),
+and the top's clock ECO balanced to a0's views, so the configuration bus from the stage registers above each probe
+misses hold in b0. b0's top needs its own clock and hold ECO on a0's routed database, with b0's views.
