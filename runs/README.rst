@@ -807,6 +807,26 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 0; no drc marker, no LVS short
      - 58 slew pins at SS; b0's top on t28 (timing only, stopped): hold -2.9 ps at FF on scan_in[14] into u_probe_3
+   * - t29
+     - aa3c594: round 2 of the lane step (twice the spacing on 134 lanes, a second scan input pad) on t28, 8 threads
+     - ntm_top a0
+     - stopped in the step's detailed route
+     -
+     -
+     -
+     -
+     - 8,687 after three iterations (21,486 after the first)
+     - round 2 off by default since c888777; a0's results finished again from t28's database (identical DEF and ODB)
+   * - s36
+     - 7924554, from the patched copy; b0's top made from t28 with b8's views and GDS
+     - ntm_top b0
+     - whole sign-off run: SIGNOFF OPEN, 27 passed; open: slack, electrical
+     - +59.9
+     - 0
+     - -2.9 at FF (scan_in[14] into u_probe_3, 4 endpoints)
+     - 0
+     - 0; no drc marker, no LVS short
+     - 58 slew pins at SS; [frozen] pins, pin order and outline pass against a0's route; power 410.87 mW; flat hold -11.9 ps at FF
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``

@@ -42,3 +42,18 @@ ntm_top-a0,setup_slack_ns,0.075144
 ntm_top-a0,synth_cells,9317
 ntm_top-a0,timed_endpoints,25774
 ntm_top-a0,wire_length_um,960290
+ntm_top-b0,bench_tap_flits_per_cycle,2
+ntm_top-b0,bench_trace_flits_per_cycle,1
+ntm_top-b0,cell_area_um2,5061.8
+ntm_top-b0,core_area_um2,154917
+ntm_top-b0,die_area_um2,154917
+ntm_top-b0,excepted_endpoints,476
+ntm_top-b0,exceptions,12
+ntm_top-b0,hold_slack_ns,-0.002903
+ntm_top-b0,max_delays_ns,0.9375
+ntm_top-b0,period_ns,0.9375
+ntm_top-b0,power_mw,410.873
+ntm_top-b0,setup_slack_ns,0.059938
+ntm_top-b0,synth_cells,9317
+ntm_top-b0,timed_endpoints,25774
+ntm_top-b0,wire_length_um,960290

@@ -149,7 +149,17 @@ layout (``error run: frozen.start is the final layout itself``); 945b6e3 takes a
     FAIL  electrical   fail slew/func/SS: 58 pins over; worst lane_buf_2_171/A 0.3906 ns
     FAIL  slack        fail hold/func/FF: -0.002903 ns (at least 0), scan_in[14] to u_probe_3/scan_in[2]; 4 of 12525 endpoints miss
 
-b0's probe view asks 10.3 ps more hold at that scan input than a0's (a0's top: +7.4 ps).
+b0's probe view asks 10.3 ps more hold at that scan input than a0's (a0's top: +7.4 ps). The whole run was made
+again once t28's a0 results stood again (s36, 7924554, ``-j 8``, 46 minutes)::
+
+    OPEN  electrical   fail slew/func/SS: 58 pins over; worst lane_buf_2_171/A 0.3906 ns
+    OPEN  slack        fail hold/func/FF: -0.002903 ns (at least 0), scan_in[14] to u_probe_3/scan_in[2]; 4 of 12525 endpoints miss
+    PASS  frozen       3 of 3 items passed
+    SIGNOFF OPEN ntm_top-b0 (not signed off): 27 passed; open: slack, electrical; not applicable: lock, antenna, rebuilt, faults, record
+    figures: ... power_mw=410.87 ... setup_slack_ns=0.059938 hold_slack_ns=-0.002903
+
+Its lock check is not applicable only because the patched copy has no locked limits beside it; a0's run (s35)
+compares the same limits files.
 
 t29: round 2 of the lane step
 -----------------------------

@@ -61,7 +61,7 @@ these commits and runs:
 | top routed timing | setup at SS, hold at SS and FF | setup +75.1 ps, hold +7.4 ps, every corner and mode; 58 pins over the 320 ps slew limit at SS, worst lane_buf_2_171/A at 391 ps (t27: +29.0, +4.4 and 93 pins, worst 552 ps; t25: -103.7 ps and 591 pins) | s35 on t28; s34 on t27 |
 | top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
 | noc_clk skew across the hierarchy | 100 ps | 77.7 ps at SS and 64.0 ps at FF over 55,394 register pins; flat setup +15.7 ps at SS and +281.9 at FF, hold +27.1 ps at SS and +2.0 at FF: PASS at both corners; DR-19.1's unstaged nets positive. With b0's probe (b0's top on t28): PASS at SS (skew 77.4 ps), hold -11.9 ps at FF on u_probe_0's configuration bus, skew 56.3 ps (t27: hold -2.3 ps at FF at one probe scan input; t26: hold -25.4 ps at FF at 4,919 tap registers; t25: skew 104.8 ps) | t28 with s35's and s32's netlists, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: SIGNOFF OPEN, 28 checks pass, electrical (slew) open; top b0: built from t28, not signed off (its first sign-off run stopped after its timing: the same slew pins and hold -2.9 ps at FF on one scan input against b0's view) | s32; s33; s35; [signoff/pending](signoff/pending) |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: SIGNOFF OPEN, 28 checks pass, electrical (slew) open; top b0: SIGNOFF OPEN, 27 checks pass, slack (hold -2.9 ps at FF on one scan input against b0's view) and electrical (the same 58 slew pins) open | s32; s33; s35; s36; [signoff/pending](signoff/pending) |
 
 ## Status
 
