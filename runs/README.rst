@@ -818,7 +818,7 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 8,687 after three iterations (21,486 after the first)
      - round 2 off by default since c888777; a0's results finished again from t28's database (identical DEF and ODB)
    * - s36
-     - 7924554, from the patched copy; b0's top made from t28 with b8's views and GDS
+     - c888777, from the patched copy; b0's top made from t28 with b8's views and GDS
      - ntm_top b0
      - whole sign-off run: SIGNOFF OPEN, 27 passed; open: slack, electrical
      - +59.9

@@ -150,7 +150,7 @@ layout (``error run: frozen.start is the final layout itself``); 945b6e3 takes a
     FAIL  slack        fail hold/func/FF: -0.002903 ns (at least 0), scan_in[14] to u_probe_3/scan_in[2]; 4 of 12525 endpoints miss
 
 b0's probe view asks 10.3 ps more hold at that scan input than a0's (a0's top: +7.4 ps). The whole run was made
-again once t28's a0 results stood again (s36, 7924554, ``-j 8``, 46 minutes)::
+again once t28's a0 results stood again (s36, c888777, ``-j 8``, 46 minutes)::
 
     OPEN  electrical   fail slew/func/SS: 58 pins over; worst lane_buf_2_171/A 0.3906 ns
     OPEN  slack        fail hold/func/FF: -0.002903 ns (at least 0), scan_in[14] to u_probe_3/scan_in[2]; 4 of 12525 endpoints miss
