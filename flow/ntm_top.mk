@@ -97,18 +97,32 @@ top-eco-lanes: top-eco
 # The GDS merges the routed probe's own. Without it the top stops at 6_final.odb.
 TOP_PROBE_GDS ?= $(TOP_PROBE_VIEWS)/6_final.gds
 ifeq ($(REV),b0)
-# b0's top is a0's routed top. The top's RTL is the same in both revisions and b0's probe keeps a0's pins and
-# outline, so a0's routed database is taken as it is, and only the final report (with b0's probe views) and
-# the GDS (with b0's probe) are made again.
+# b0's top is a0's routed top, balanced again to b0's probe views. The top's RTL is the same in both revisions and
+# b0's probe keeps a0's pins and outline, but b0's probe registers stand later: the views' mean register arrival is
+# 14.5 ps later at FF and 17.4 ps at SS than a0's, and its first registers 25.7 ps later at FF. Taken as it was
+# (run t28 with b0's views, s36), the top missed hold by 2.9 ps at FF at a probe scan input, and flat timing by
+# 11.9 ps at FF on u_probe_0's configuration bus. So the clock ECO (eco_clock.tcl) runs again on a0's final
+# route with b0's views: it levels the probes, shifts them against the top's registers, and repairs setup and
+# hold, routing again only the nets it touched. Its delay buffers take names of their own.
+# A copied file that changes takes the ECO and the final stages again.
 TOP_A0_RESULTS := $(TOP_WORK)/results/asap7/ntm_top/a0
-TOP_B0_COPIED := 1_2_yosys.v clock_period.txt 5_route.odb 5_route.sdc
+TOP_B0_COPIED := 1_2_yosys.v clock_period.txt 5_route.sdc
 top-final:
 	test -f $(TOP_A0_RESULTS)/5_route.odb || { echo "ntm_top b0 is taken from a0's routed top, which is missing"; exit 1; }
 	test -s $(TOP_PROBE_GDS) || { echo "ntm_top b0: no routed b0 probe GDS at $(TOP_PROBE_GDS)"; exit 1; }
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS)
 	for file in $(TOP_B0_COPIED); do \
-		cmp -s $(TOP_A0_RESULTS)/$$file $(TOP_RESULTS)/$$file || { cp $(TOP_A0_RESULTS)/$$file $(TOP_RESULTS)/ && rm -f $(TOP_RESULTS)/6_*; }; \
+		cmp -s $(TOP_A0_RESULTS)/$$file $(TOP_RESULTS)/$$file || { cp $(TOP_A0_RESULTS)/$$file $(TOP_RESULTS)/ && rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route_eco.done; }; \
 	done
+	cmp -s $(TOP_A0_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb || { cp $(TOP_A0_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb && rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route_eco.done; }
+	if [ ! -f $(TOP_RESULTS)/5_route_eco.done ]; then \
+		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_pre_eco.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
+		> $(TOP_LOGS)/5_4_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_4_extract.log; exit 1; }; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
+			NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef NTM_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+			NTM_ECO_PAD_PREFIX=b0_clock_pad && \
+		touch $(TOP_RESULTS)/5_route_eco.done; fi
 	test -f $(TOP_RESULTS)/6_final.gds || { $(TOP_ORFS) do-finish && $(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) do-gds; }
 else
 top-final: top-eco-lanes

@@ -91,6 +91,10 @@ export SKIP_BUFFER_REMOVAL = 1
 export NTM_LANE_BUFFER = BUFx12f_ASAP7_75t_L
 export NTM_LANE_HEAD_BUFFER = BUFx12f_ASAP7_75t_L
 export NTM_LANE_MARGIN = 2.0
+# Heads whose run from the north band down to the lane and along it to the first channel exceeds this (um) get a
+# relay at the top of that channel (lanes.tcl). In run s35, heads of up to 220 um between cells read at most 240 ps
+# of slew at sign-off and those of 230 to 262 um up to 391 ps, against 320.
+export NTM_LANE_RELAY_RUN = 200
 # Probe pins whose broadcast nets keep the north band's repeaters, on M4 and M5 as the plan has it
 export NTM_LANE_BAND_PINS = scan_en test_mode
 # The lanes stay out of the probes' top 15 um, which carries the inner probes' own nets into the top region
@@ -163,6 +167,8 @@ export NTM_ECO_SE_GROUP ?= 12
 # top's registers may accept while it brings their mean arrivals together (eco_clock.tcl). The model read 7.0 ps
 # above flat timing at SS and 2.1 ps at FF in run t26 (88.4 and 80.0 ps against 81.4 and 77.9); the target is 100.
 export NTM_ECO_SPREAD ?= 90
+# Names of the clock ECO's delay buffers (b0's top, balanced again on a0's database, takes its own)
+export NTM_ECO_PAD_PREFIX ?= clock_pad
 # Lane nets with a load over this slew (ps, extracted, either corner) are routed again on M6 after the clock ECO
 # (eco_lanes.tcl); sign-off's limit is 320 ps. A trial at 280 ps on t27 routed 252 nets again to no violation and
 # left 50 pins over 320 ps in the flow's own extraction (worst 358.4 ps, from 552.2).

@@ -68,7 +68,8 @@ proc report_window {label} {
   }
 }
 
-# Puts count delay buffers in front of a pin, at the location of the cell that drives it
+# Puts count delay buffers in front of a pin, at the location of the cell that drives it. Their names take
+# NTM_ECO_PAD_PREFIX, since b0's top runs this ECO again on a0's balanced database, which has a0's pads.
 set ::pads 0
 proc pad_pin {pin_name count} {
   set block [ord::get_db_block]
@@ -77,7 +78,7 @@ proc pad_pin {pin_name count} {
   for {set index 0} {$index < $count} {incr index} {
     incr ::pads
     insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins $pin_name] -location $location \
-      -buffer_name clock_pad_$::pads -net_name clock_pad_$::pads
+      -buffer_name $::env(NTM_ECO_PAD_PREFIX)_$::pads -net_name $::env(NTM_ECO_PAD_PREFIX)_$::pads
   }
 }
 

@@ -23,7 +23,7 @@ set stack_spread 2
 
 proc is_lane_cell {inst} {
   set name [$inst getName]
-  return [expr {[string match lane_buf_* $name] || [string match lane_root_* $name] || [string match lane_edge_* $name] || [string match lane_head_* $name]}]
+  return [expr {[string match lane_buf_* $name] || [string match lane_root_* $name] || [string match lane_edge_* $name] || [string match lane_head_* $name] || [string match lane_relay_* $name]}]
 }
 
 # The gcell index range that covers low to high (dbu) on one axis, widened by extra gcells each side

@@ -184,6 +184,96 @@ proc lane_buffer {block master name x y input output} {
   return $buffer
 }
 
+# CHANNEL SLOTS
+# A channel's rows are 2.81 um long, with a tap cell at each end. All of a channel's repeaters used to stand at its
+# centre, one a row, and the detailed placer moved those that overlapped: in run t28 channels 3 and 5 held 597
+# lane repeaters on 291 rows at the centre after placement (3_4), and 246 of them stood outside the channel after
+# legalization, 173 in the south band. A lane whose repeater moved so ran 15 to 25 um off its height into the top
+# region's edge repeater, and a head whose first repeater went to the south band dropped 96 um: 58 of those
+# repeaters' inputs read 320 to 391 ps of slew at sign-off (run s35), against 320. Each row now offers as many
+# places as its free length holds, packed from the west on the row's sites, and a repeater takes the free place
+# nearest its lane's height.
+set ::channel_slots [dict create]
+foreach index [dict keys $channels] {
+  lassign [dict get $channels $index] row_west row_east
+  set rows_here [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $row_west && [$box xMax] <= $row_east} {
+      dict set rows_here [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] {}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $row_west || [$box xMin] >= $row_east} {
+      continue
+    }
+    foreach y [dict keys $rows_here] {
+      if {[$box yMin] <= $y && [$box yMax] > $y} {
+        lassign [dict get $rows_here $y] x0 x1 site taken
+        dict set rows_here $y [list $x0 $x1 $site [concat $taken [list [list [$box xMin] [$box xMax]]]]]
+      }
+    }
+  }
+  set places [dict create]
+  dict for {y row} $rows_here {
+    lassign $row x0 x1 site taken
+    # The widest free stretch of the row, between the cells that stand in it (the tap cells)
+    set edges [list $x0]
+    foreach span [lsort -integer -index 0 $taken] {
+      lappend edges [lindex $span 0] [lindex $span 1]
+    }
+    lappend edges $x1
+    set best {0 0}
+    foreach {low high} $edges {
+      set low [expr {max($low, $x0)}]
+      if {$high - $low > [lindex $best 1] - [lindex $best 0]} {
+        set best [list $low $high]
+      }
+    }
+    lassign $best low high
+    set x [expr {$x0 + (($low - $x0 + $site - 1) / $site) * $site}]
+    set free {}
+    while {$x + [$master getWidth] <= $high} {
+      lappend free $x
+      incr x [$master getWidth]
+    }
+    dict set places $y $free
+  }
+  dict set ::channel_slots $index $places
+}
+foreach index [dict keys $::channel_slots] {
+  set count 0
+  dict for {y free} [dict get $::channel_slots $index] {
+    incr count [llength $free]
+  }
+  utl::info FLW 966 "Channel $index: $count repeater places on [dict size [dict get $::channel_slots $index]] rows"
+}
+
+# The free place of a channel nearest height y (dbu), taken; the search runs over the whole channel
+proc take_slot {channel y} {
+  upvar #0 ::channel_slots slots
+  set places [dict get $slots $channel]
+  set best ""
+  foreach row_y [dict keys $places] {
+    if {![llength [dict get $places $row_y]]} {
+      continue
+    }
+    if {$best eq "" || abs($row_y - $y) < abs($best - $y)} {
+      set best $row_y
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 967 "Channel $channel has no free place for a repeater"
+  }
+  set free [dict get $places $best]
+  dict set slots $channel $best [lrange $free 1 end]
+  return [list [lindex $free 0] $best]
+}
+
 # REPEATERS
 # Within a side the nets take lanes from the south up, the nearest probe's first and the broadcasts
 # last, each probe's in the order of its pins. A lane is reached from the probe's north edge, so the
@@ -197,6 +287,7 @@ proc lane_order {side index} {
   return [expr {$side eq "west" ? 3 - $index : $index - 4}]
 }
 
+set relays {}
 set head_master [$db findMaster $::env(NTM_LANE_HEAD_BUFFER)]
 if {$head_master eq "NULL"} {
   utl::error FLW 983 "No lane head buffer $::env(NTM_LANE_HEAD_BUFFER)"
@@ -240,8 +331,7 @@ foreach side {west east} {
         if {$next eq "NULL"} {
           utl::error FLW 982 "Lane net for [$net getName] in channel $channel exists already"
         }
-        lane_buffer $block $master "lane_buf_${channel}_[incr added]" \
-          [expr {($row_west + $row_east - [$master getWidth]) / 2}] $y $previous $next
+        lane_buffer $block $master "lane_buf_${channel}_[incr added]" {*}[take_slot $channel $y] $previous $next
         set beyond [expr {$side eq "west" ? $channel - 1 : $channel}]
         if {[dict exists $iterm $beyond]} {
           set probe_iterm [dict get $iterm $beyond]
@@ -290,9 +380,15 @@ foreach side {west east} {
       if {$stop eq "edge"} {
         lane_buffer $block $master "lane_edge_${side}_[incr edges]" $edge_x $y $previous $next
       } else {
-        lassign [dict get $channels $stop] row_west row_east
-        lane_buffer $block $master "lane_buf_${stop}_[incr added]" \
-          [expr {($row_west + $row_east - [$master getWidth]) / 2}] $y $previous $next
+        set repeater [lane_buffer $block $master "lane_buf_${stop}_[incr added]" {*}[take_slot $stop $y] $previous $next]
+        if {$from_probe && $position == 1} {
+          # The head's run: from the head buffer above the pin down to the lane and along it to this channel
+          set channel_x [expr {[lindex [$repeater getLocation] 0]}]
+          set run [expr {abs($channel_x - int($pin_x)) + ($band_y - $y)}]
+          if {$run > [$block micronsToDbu $::env(NTM_LANE_RELAY_RUN)]} {
+            lappend relays [list $net $stop $previous $repeater]
+          }
+        }
       }
       set previous $next
     }
@@ -300,6 +396,29 @@ foreach side {west east} {
   utl::info FLW 978 "$side side: $count nets in lanes from [format %.2f [$block dbuToMicrons $lane_low]] to\
     [format %.2f [$block dbuToMicrons $lane_high]] um, [format %.3f [$block dbuToMicrons $step]] um apart"
 }
+# HEAD RELAYS
+# A head whose run from the band down to its lane and along it to the first channel exceeds NTM_LANE_RELAY_RUN um
+# gets a relay at the top of that channel: the head then runs along the probes' top rows, which carry no lanes,
+# to the relay, and the relay drops down the channel to the lane's repeater. In run s35 the heads of 236 to 262 um
+# (about 150 um of M6 and 96 of M7) read up to 391 ps of slew at sign-off behind a BUFx12f, and the channel
+# segments of 184 um on M6 stayed within the limit. Relays take the channel's highest free places, above the lanes.
+set relayed 0
+foreach entry $relays {
+  lassign $entry net channel head_net repeater
+  set relay_net [odb::dbNet_create $block "lane_[$net getName]_r"]
+  if {$relay_net eq "NULL"} {
+    utl::error FLW 968 "Relay net for [$net getName] exists already"
+  }
+  set input [$repeater findITerm A]
+  if {$input eq "NULL"} {
+    utl::error FLW 969 "Lane repeater [$repeater getName] has no input A"
+  }
+  $input disconnect
+  $input connect $relay_net
+  lane_buffer $block $master "lane_relay_${channel}_[incr relayed]" {*}[take_slot $channel $band_y] $head_net $relay_net
+}
+utl::info FLW 964 "$relayed head relays at the top of their channels (heads over $::env(NTM_LANE_RELAY_RUN) um)"
+
 # HEAD BUFFERS OF THE INNER PROBES
 # The probes beside the top region reach it without a channel, so their outputs have no lane. Each still
 # takes a head buffer in the north band above its pin: driven by the probe's port buffer alone, u_probe_3's
