@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_WORK) NTM_PROBE_VIEWS=$(TOP_PROBE_VIEWS) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(REV) NTM_REVISION=$(REV) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-lanes top-final top-early \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-lanes top-eco-lane-vt top-final top-early \
 	top-clock-report top-congestion
 
 # The top needs the probe's abstract. A missing view stops here rather than in synthesis.
@@ -60,7 +60,7 @@ top-route: top-grt
 TOP_ECO_HOLD_MARGIN ?= 14
 top-eco: top-route
 	cd $(TOP_RESULTS) && if [ ! -f 5_route_pre_eco.odb ] || [ 5_2_route.odb -nt 5_route_pre_eco.odb ]; then \
-		cp 5_route.odb 5_route_pre_eco.odb && rm -f 6_* 5_route_eco.done 5_route_lanes_1.done 5_route_lanes_2.done; fi
+		cp 5_route.odb 5_route_pre_eco.odb && rm -f 6_* 5_route_eco.done 5_route_lanes_1.done 5_route_lanes_2.done 5_route_lane_vt.done; fi
 	if [ ! -f $(TOP_RESULTS)/5_route_eco.done ]; then \
 		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_pre_eco.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
@@ -80,11 +80,11 @@ TOP_LANE_ROUNDS ?= 1
 top-eco-lanes: top-eco
 	cd $(TOP_RESULTS) && if [ ! -f 5_route_lanes_1.done ]; then \
 		if [ ! -f 5_route_clock_eco.odb ] || [ 5_route.odb -nt 5_route_clock_eco.odb ]; then cp 5_route.odb 5_route_clock_eco.odb; fi; \
-		rm -f 6_* 5_route_lanes_2.done; fi
+		rm -f 6_* 5_route_lanes_2.done 5_route_lane_vt.done; fi
 	for round in $(TOP_LANE_ROUNDS); do \
 		test -f $(TOP_RESULTS)/5_route_lanes_$$round.done && continue; \
 		start=$$( [ $$round = 1 ] && echo 5_route_clock_eco || echo 5_route_lanes_1 ); \
-		rm -f $(TOP_RESULTS)/6_*; \
+		rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route_lane_vt.done; \
 		NTM_EXTRACT_ODB=$(TOP_RESULTS)/$$start.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/$$start.spef \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
 		> $(TOP_LOGS)/5_5_extract_$$round.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_5_extract_$$round.log; exit 1; }; \
@@ -93,6 +93,18 @@ top-eco-lanes: top-eco
 		if [ $$round = 1 ]; then cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_lanes_1.odb; fi; \
 		touch $(TOP_RESULTS)/5_route_lanes_$$round.done; \
 	done
+
+# The drivers of lane nets whose load is still over NTM_LANE_VT_SLEW ps take their super-low-threshold twins, same
+# footprint, no route (eco_lane_vt.tcl), on the database the lane rounds left, with its own extraction.
+top-eco-lane-vt: top-eco-lanes
+	if [ ! -f $(TOP_RESULTS)/5_route_lane_vt.done ]; then \
+		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_lanes.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
+		> $(TOP_LOGS)/5_6_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_6_extract.log; exit 1; }; \
+		rm -f $(TOP_RESULTS)/6_*; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_lane_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_lane_vt \
+			NTM_LANE_VT_SPEF=$(TOP_RESULTS)/5_route_lanes.spef && touch $(TOP_RESULTS)/5_route_lane_vt.done; fi
+	grep -E "FLW-09(37|40)" $(TOP_LOGS)/5_6_eco_lane_vt.log
 
 # The GDS merges the routed probe's own. Without it the top stops at 6_final.odb.
 TOP_PROBE_GDS ?= $(TOP_PROBE_VIEWS)/6_final.gds
@@ -121,11 +133,11 @@ top-final:
 		> $(TOP_LOGS)/5_4_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_4_extract.log; exit 1; }; \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
 			NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef NTM_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-			NTM_ECO_PAD_PREFIX=b0_clock_pad && \
+			NTM_ECO_PAD_PREFIX=b0_clock_pad NTM_ECO_TURN_BACK=1 && \
 		touch $(TOP_RESULTS)/5_route_eco.done; fi
 	test -f $(TOP_RESULTS)/6_final.gds || { $(TOP_ORFS) do-finish && $(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) do-gds; }
 else
-top-final: top-eco-lanes
+top-final: top-eco-lane-vt
 ifneq ($(wildcard $(TOP_PROBE_GDS)),)
 	$(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) finish
 else

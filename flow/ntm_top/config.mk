@@ -169,6 +169,8 @@ export NTM_ECO_SE_GROUP ?= 12
 export NTM_ECO_SPREAD ?= 90
 # Names of the clock ECO's delay buffers (b0's top, balanced again on a0's database, takes its own)
 export NTM_ECO_PAD_PREFIX ?= clock_pad
+# Whether the clock ECO's strip level may turn its shift back in a later round (eco_clock.tcl); b0's top sets it
+export NTM_ECO_TURN_BACK ?= 0
 # Lane nets with a load over this slew (ps, extracted, either corner) are routed again on M6 after the clock ECO
 # (eco_lanes.tcl); sign-off's limit is 320 ps. A trial at 280 ps on t27 routed 252 nets again to no violation and
 # left 50 pins over 320 ps in the flow's own extraction (worst 358.4 ps, from 552.2).
@@ -179,6 +181,10 @@ export NTM_LANE_ECO_SLEW ?= 250
 export NTM_ECO_SCAN_IN_PADS ?= 1 1
 # Round 2 of that step: lane nets with a load still over this slew get twice the spacing on M6 and M7
 export NTM_LANE_NDR_SLEW ?= 290
+# The drivers of lane nets with a load over this slew (ps, extracted, either corner) take their super-low-threshold
+# twins after the lane rounds (eco_lane_vt.tcl): t30's worst lane load read 320.0 ps at SS, and the swap took 5.2 ps
+# off each of its three worst
+export NTM_LANE_VT_SLEW ?= 300
 # The top's global route step is its own (global_route.tcl, run by make top-grt), with its own setup and hold
 # repair and no repair_design: in run t7 the flow's repair_design stopped advancing after 11,000 of 23,232 nets,
 # and the flow's incremental routes after its repairs stop at any overflow. Sign-off judges slew and capacitance.

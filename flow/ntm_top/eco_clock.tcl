@@ -240,13 +240,18 @@ report_means "Level"
 # A chain of delay buffers moves the clock by less than the first buffer of one did in run t26 (a shift of 4
 # was predicted at 85.0 ps of spread and gave 88.4), so the shift is taken again on the arrivals it gave,
 # until none is better.
+# A round that would turn the shift back (buffers in front of the probes after some in front of the class roots,
+# or the other way) adds delay on both sides, so it stands only with NTM_ECO_TURN_BACK. b0's top sets it: on a0's
+# balanced database with b0's views (t28), the pad step's buffer put one more on every probe, three in front of
+# each class root then left the probes' mean 9.2 ps before the top's at SS and 8.9 ps at FF, and flat timing
+# missed hold by 2.1 ps at FF at a top scan input, where round 2 would have turned the shift back by one.
 set total_shift 0
 for {set round 1} {$round <= 4} {incr round} {
   lassign [best_shift] outside figure_1 figure_2 shift
   if {$shift == 0} {
     break
   }
-  if {$total_shift != 0 && ($shift > 0) != ($total_shift > 0)} {
+  if {$total_shift != 0 && ($shift > 0) != ($total_shift > 0) && !$::env(NTM_ECO_TURN_BACK)} {
     utl::info FLW 977 "Round $round would turn the shift back by $shift buffers, so it stands at $total_shift"
     break
   }

@@ -24,48 +24,6 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 source $::env(NTM_ROOT)/flow/ntm_top/eco_route.tcl
 
-proc pin_slew {iterm} {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq ""} {
-    utl::error FLW 930 "No timing pin for [$iterm getName]"
-  }
-  set worst 0.0
-  foreach property {slew_max_rise slew_max_fall} {
-    set value [get_property $pin $property]
-    if {![string is double -strict $value]} {
-      utl::error FLW 931 "No $property at [$iterm getName]: '$value'"
-    }
-    set worst [expr {max($worst, $value)}]
-  }
-  return $worst
-}
-
-proc select_lanes {limit} {
-  set block [ord::get_db_block]
-  set selected [dict create]
-  set worst 0.0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match lane_* [[$driver getInst] getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set slew [pin_slew $iterm]
-      set worst [expr {max($worst, $slew)}]
-      if {$slew > $limit} {
-        dict set selected [$net getName] $net
-      }
-    }
-  }
-  return [list $selected $worst]
-}
-
 set limit [expr {$round == 1 ? $::env(NTM_LANE_ECO_SLEW) : $::env(NTM_LANE_NDR_SLEW)}]
 lassign [select_lanes $limit] selected worst
 utl::info FLW 932 [format "Round %d: %d lane nets with a load over %s ps, worst %.1f ps" $round [dict size $selected] \

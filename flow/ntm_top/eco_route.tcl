@@ -51,3 +51,48 @@ proc eco_route_and_write {drc_name} {
   check_placement -verbose
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }
+
+# LANE SLEW
+# The worst slew at a pin over both corners, as this session's timing reads it (ps)
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    utl::error FLW 930 "No timing pin for [$iterm getName]"
+  }
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+      utl::error FLW 931 "No $property at [$iterm getName]: '$value'"
+    }
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+# Nets driven by a lane cell with a load over limit ps, by name, and the worst load slew of all lane nets
+proc select_lanes {limit} {
+  set block [ord::get_db_block]
+  set selected [dict create]
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match lane_* [[$driver getInst] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [pin_slew $iterm]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        dict set selected [$net getName] $net
+      }
+    }
+  }
+  return [list $selected $worst]
+}
