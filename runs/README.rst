@@ -835,3 +835,33 @@ Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_cloc
 ``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
 (t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
 end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26), ``t27_top.rst`` (t27, s34, t28, s35 and t29).
+   * - t30
+     - 45bc10e: lane repeaters at their heights, head relays; 8 threads, synthesis to global placement copied from t27
+     - ntm_top a0
+     - lane step's route (clock ECO database written, done marker set by hand after an edit of its script)
+     - +71.0 at global route; +54.3 routed before the ECO
+     - 0
+     - +5.0 at global route
+     - 0
+     - 99 after the flow's three passes; 0 after the clock ECO's route and after the lane step's
+     - every lane repeater in its channel (t28: 246 of channel 3's outside it); 219 head relays; worst lane load 319.96 ps
+   * - t31
+     - 7e19944: t30's lane database and the lane driver Vt step (4 drivers), 8 threads
+     - ntm_top a0
+     - final, GDS; whole sign-off s37
+     - +52.3 (s37)
+     - 0
+     - +12.4 (s37)
+     - 0
+     - 0
+     - 3 slew pins at SS on one scan enable net; flat timing PASS at SS and FF (skew 81.4 and 67.0 ps); b0's top built on it
+   * - s37
+     - 6f75cfe, t31's build
+     - ntm_top a0
+     - whole sign-off run: SIGNOFF FAIL, 28 passed; failed: electrical
+     - +52.3
+     - 0
+     - +12.4
+     - 0
+     - 0; no drc marker, no LVS short
+     - 3 pins at SS over 320 ps (u_arbiter scan enable, 57 loads, 320.4 ps); no lane pin over; power 407.08 mW

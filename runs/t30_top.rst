@@ -110,3 +110,50 @@ routed again. ``make top-final REV=a0`` on t30's lane database (copied into the 
 Pictures: ``t31_top_routed.png`` (t31's routed top, ``scripts/layout_picture.py`` from its DEF with the probe's
 abstract) and ``t30_congestion.png`` (the congestion map of t30's global route: no overflow; the lanes' M6 rows
 over the probes, the relays' drops at the channels).
+
+s37, the whole sign-off run of t31
+----------------------------------
+
+``signoff run signoff/ntm_top.toml -D rev=a0 -j 6 --record`` on t31 (6f75cfe, the pending row for slew taken out
+before the run; 45 minutes, drc included)::
+
+    FAIL  electrical   fail slew/func/SS: 3 pins over; worst u_arbiter/odd_word[95]$_DFF_P_/SE 0.3204 ns (at most 0.32)
+                       fail slew/func/FF: 16 pins over; worst u_arbiter/odd_word[95]$_DFF_P_/SE 0.3378 ns
+    PASS  slack, routing, drc, lvs, gatesim, bench, coverage, mutants, equiv, macros, power, ir, crossings, sdc, levels, goals ...
+    SIGNOFF FAIL ntm_top-a0 (not signed off): 28 passed; failed: electrical
+    figures: ... setup_slack_ns=0.052336 hold_slack_ns=0.012373 ... power_mw=407.08
+
+No lane pin is over the limit any more (s35: 58, up to 391 ps). The pins that fail are the scan enable inputs of
+u_arbiter's odd_word registers, 57 loads on one net (net5713) behind a BUFx24 of regular threshold, 320.4 ps at SS:
+the wire's slew, with 53.7 ps at the driver's output. In the same reading a BUFx16f of super-low threshold gives
+317.5 ps, too close to stand; the cure is the split that the clock ECO already gives the stage registers' scan
+enable nets (groups of at most 12 loads), which the next run takes. Setup +52.3 ps and hold +12.4 ps at every
+corner and mode (s35: +75.1 and +7.4); no routing violation, drc marker or LVS short.
+
+Own checks on t31 (s37's netlist and parasitics, s32's probe)::
+
+    make check-flat-timing REV=a0
+    corner slow: setup 15.7 ps, hold 27.2 ps; noc_clk at 55394 register pins 540.3 to 621.8 ps, skew 81.4 ps: PASS
+    corner fast: setup 300.0 ps, hold 4.5 ps; noc_clk 364.3 to 431.3 ps, skew 67.0 ps: PASS
+    make check-scan-top REV=a0: 36 chains, 0 mismatches (SCAN SHIFT PASS)
+    make check-vt REV=a0: top SLVT 5.1% of cells;  make check-channels REV=a0: PASS, widest 6.048 um
+
+b0's top on t31
+---------------
+
+``make top-final REV=b0`` (7e19944): a0's t31 route with b8's views, the clock ECO run again with its own buffer
+names and the turn-back allowed::
+
+    Level, slow: ... probes +25.1 ps;  Level, fast: ... probes +14.0 ps
+    Round 1: -2 delay buffers in front of each class root
+    Balanced, slow: ... probes -3.4 ps;  Balanced, fast: ... probes -3.5 ps
+    Clock ECO: 115 cells added, 0 resized, 1217 nets routed again
+    ECO detailed route: 4,302, 408, 277, 40, 3, 0 violations
+    compare_revisions: PASS, outline and 5460 pins (5922 shapes) identical  (against t31)
+
+A trial of the same ECO on t28, before the turn-back rule, ended with the probes 9.2 ps before the top at SS; its
+timing group (from the patched copy) then passed slack (setup +70.7 ps, hold +4.4 ps), and flat timing with b8's
+probe passed at SS (skew 50.6 ps) and missed hold at FF by 2.1 ps at one top scan input (scan_in[32] into
+u_arbiter/g_drain_input[3].word[37], counted from the strip's reference register). With the rule the same trial
+ended at +5.1 and -0.1 ps; it was stopped in its route for t31. b0's top on t31 has not yet been put to sign-off or
+flat timing.

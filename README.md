@@ -14,9 +14,9 @@ response's payload in its trace record.
 the trace buffers at the west and east edges, the register files north of center with a 4.32 um routing channel
 above them, the tap registers along the south edge.*
 
-![ntm_top routed, run t28](runs/t28_top_routed.png)
+![ntm_top routed, run t31](runs/t31_top_routed.png)
 
-*The strip after detailed routing and its ECO steps (run t28, 1,505.95 x 102.87 um): eight probes around the top
+*The strip after detailed routing and its ECO steps (run t31, 1,505.95 x 102.87 um): eight probes around the top
 region, with the north band above them and the tap pads in the south band below.*
 
 ## Targets and results
@@ -28,9 +28,9 @@ these commits and runs:
 - Probes: p21 (13de399) and b5 (bae82b8, a8d2401) first, built again on each new build machine with the same
   figures, last as p24 and b8 (b7204b8) and signed off in s29, s30, s32 and s33 (d2e24ac, SIGNOFF PASS, 29 checks
   each); their views were written again with 752f87d.
-- Top: t27 (93b92aa, built whole on p24's views) and t28 (78fc180, t27's clock ECO database and the lane and scan
-  input step), signed off in s35 (SIGNOFF OPEN: only the slew check open) and read by flat timing with s32's probe
-  (run record t27). Rows that name earlier runs (t17, t21, t25) keep those runs' figures. Mutant and coverage figures
+- Top: t30 (45bc10e, lane repeaters at their heights and head relays) and t31 (7e19944, t30's lane database and
+  the lane driver Vt step), put to sign-off in s37 (6f75cfe, SIGNOFF FAIL: 28 passed, slew failed on 3 pins) and
+  read by flat timing with s32's probe (run record t30); before them t27 and t28 (run record t27), signed off in s35. Rows that name earlier runs (t17, t21, t25) keep those runs' figures. Mutant and coverage figures
   of the top are from t17's whole run (sources of 18ecced); s34 and s35 passed both checks again.
 - Both probes are signed off; neither top is, with every miss in [signoff/pending](signoff/pending).
 
@@ -51,28 +51,28 @@ these commits and runs:
 | noc_clk skew in the probe | 5% of the period at port registers | port skew 19.7 ps against 46.9 ps; clock skew 56.9 ps; clock pin slew 23.5 ps at TT against 60 ps | p21, sign-off |
 | scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (851, 851 and 852 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p21; b5; t17 with p21's netlist, `make check-scan-top` |
 | probe power and IR drop | 1.5% per level | a0 49.8 mW, b0 50.3 mW; IR drop 0.64% (VDD) and 0.57% (VSS) in a0 | s22; s23; p21 |
-| SLVT share | at most 35% of cells | probe a0 6.0%, b0 5.7%, top 9.0% | p21; b5; t17, `scripts/vt_mix.py` |
-| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins identical (b0's top is a0's routed top with b0's probe views and GDS) | b8 against p24; t28's b0 top against t28, `compare_revisions.py` |
+| SLVT share | at most 35% of cells | probe a0 6.0%, b0 5.7%, top 5.1% | p21; b5; t31, `scripts/vt_mix.py` |
+| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b8 against p24; t31's b0 top against t31, `compare_revisions.py` |
 | top size (own logic) | about 12,000 cells | 8,095 cells in the top region after placement, with port buffers, 2,760 lane repeaters and 996 head buffers in the bands and channels | t17, `scripts/channels.py` |
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
 | noc_clk insertion delay (register arrival) | stated for integration | the top's registers at 613.6 ps mean at SS, 496.2 at TT and 434.4 at FF; the spine reaches the eight probe pins at 302.7 to 320.6 ps at SS and 223.8 to 233.8 ps at FF | t17, extracted, no OCV |
-| top global route | no overflow | 0, with 14,832 tap pads; setup +2.8 ps and hold +5.0 ps after its repair | t27 |
+| top global route | no overflow | 0, with 14,832 tap pads and 219 head relays; setup +71.0 ps and hold +5.0 ps after its repair (t27: +2.8 and +5.0) | t30 |
 | top detailed route | no violation | 0 after the clock ECO's route and after the lane step's (79 after the flow's three passes); sign-off: no rule violation, no LVS short, no drc marker | t27, t28; s34, s35 |
-| top routed timing | setup at SS, hold at SS and FF | setup +75.1 ps, hold +7.4 ps, every corner and mode; 58 pins over the 320 ps slew limit at SS, worst lane_buf_2_171/A at 391 ps (t27: +29.0, +4.4 and 93 pins, worst 552 ps; t25: -103.7 ps and 591 pins) | s35 on t28; s34 on t27 |
+| top routed timing | setup at SS, hold at SS and FF | setup +52.3 ps, hold +12.4 ps, every corner and mode; 3 pins over the 320 ps slew limit at SS (16 at FF), all on one scan enable net of 57 loads in u_arbiter, worst 320.4 ps; no lane pin over (s35 on t28: +75.1, +7.4 and 58 lane pins, worst 391 ps) | s37 on t31; s35 on t28 |
 | top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
-| noc_clk skew across the hierarchy | 100 ps | 77.7 ps at SS and 64.0 ps at FF over 55,394 register pins; flat setup +15.7 ps at SS and +281.9 at FF, hold +27.1 ps at SS and +2.0 at FF: PASS at both corners; DR-19.1's unstaged nets positive. With b0's probe (b0's top on t28): PASS at SS (skew 77.4 ps), hold -11.9 ps at FF on u_probe_0's configuration bus, skew 56.3 ps (t27: hold -2.3 ps at FF at one probe scan input; t26: hold -25.4 ps at FF at 4,919 tap registers; t25: skew 104.8 ps) | t28 with s35's and s32's netlists, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: SIGNOFF OPEN, 28 checks pass, electrical (slew) open; top b0: SIGNOFF OPEN, 27 checks pass, slack (hold -2.9 ps at FF on one scan input against b0's view) and electrical (the same 58 slew pins) open | s32; s33; s35; s36; [signoff/pending](signoff/pending) |
+| noc_clk skew across the hierarchy | 100 ps | 81.4 ps at SS and 67.0 ps at FF over 55,394 register pins; flat setup +15.7 ps at SS and +300.0 at FF, hold +27.2 ps at SS and +4.5 at FF: PASS at both corners. With b0's probe: not yet read on t31's b0 top; on t28 with b0's own clock ECO, PASS at SS and hold -2.1 ps at FF at one top scan input (t28 with a0's probe: PASS, skew 77.7 and 64.0 ps) | t31 with s37's and s32's netlists, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: SIGNOFF FAIL, 28 checks pass, electrical failed (3 scan enable pins at 320.4 ps); top b0: built on t31 with its own clock ECO, not yet put to sign-off (s36 on t28: SIGNOFF OPEN) | s32; s33; s37; s36; [signoff/pending](signoff/pending) |
 
 ## Status
 
 Closed: the trial netlist at full size; the second review's cases (design review DR-12 to DR-16); the first full
 pass; the AHB-Lite reset (DR-18); the b0 probe as an ECO on the a0 probe, signed off; the hand-off views and the
 integration notes; the broadcast register stage in the specification, review (DR-19), RTL and bench; flat timing
-of the strip with the a0 probe (setup, hold and noc_clk skew within 100 ps at SS and FF, run t28). Open: the a0
-top's slew check (its only open sign-off check, s35), the b0 top's sign-off (built from t28, the same slew pins and
-one hold miss of 2.9 ps at FF against b0's view), flat timing with the b0 probe (hold -11.9 ps at FF: b0's probe
-tree is 25.7 ps later than a0's, and the top's clock ECO balanced to a0's views), and the release, each in
-signoff/pending. Neither top is signed off.
+of the strip with the a0 probe (setup, hold and noc_clk skew within 100 ps at SS and FF, runs t28 and t31); the
+lane slew pins (none over the limit on t31: the lane repeaters now stand at their heights). Open: the a0 top's slew
+check (3 scan enable pins of u_arbiter at 320.4 ps, s37), the b0 top's sign-off and flat timing (built on t31 with
+its own clock ECO, not yet run), make signoff from a clean checkout and the release, each in signoff/pending.
+Neither top is signed off.
 
 - RTL. The RTL was frozen at 0524d00. Two changes came since, each asked for by a report. A review of the AHB-Lite
   reset (design review DR-18, 59dd58c): the slave drives HREADYOUT high with OKAY in reset, keeps an address phase
@@ -143,6 +143,15 @@ signoff/pending. Neither top is signed off.
   slew pins, worst 391 ps, on lane segments of about 200 to 260 um of M6 and M7 behind a BUFx12f), and flat timing
   passes at both corners for the first time. t29, twice the spacing on 134 of those lanes (round 2 of the lane
   step), did not route (8,687 violations after three iterations) and was stopped; the round is off by default.
+- t30 (45bc10e) and t31 (7e19944): s35's 58 slew pins were lanes whose channel repeaters the detailed placer had
+  moved (all of a channel's repeaters stood at its centre, one a row; in t28 246 of channel 3's 597 left it, 173
+  into the south band), so their segments ran 13 to 25 um off their lanes and their heads dropped 96 um. Each channel
+  row now offers two places and a repeater takes the free one nearest its lane, heads over 200 um get a relay at the
+  top of their channel, and the drivers of lanes still over 300 ps take their super-low-threshold twins. Global route
+  setup went from +2.8 to +71.0 ps; s37 finds no lane pin over the limit, setup +52.3 and hold +12.4 ps, and fails
+  slew on 3 scan enable pins of one 57-load net in u_arbiter (320.4 ps), which the next run splits. Flat timing
+  passes at both corners (skew 81.4 and 67.0 ps). b0's top now runs the clock ECO again on a0's route with b0's
+  views (run record t30).
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
 - Hand-off. `make handoff REV=a0` writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and stand-alone
@@ -194,7 +203,7 @@ signoff/pending. Neither top is signed off.
     make top-place      ntm_top through placement, with the probe's views; top-cts, top-grt, top-route,
                         top-eco (clock balance, slew, setup and hold on the routed top), top-eco-lanes (lanes
                         off M6 routed again on M6, pads on the probes' scan inputs; TOP_LANE_ROUNDS="1 2" adds
-                        the spaced round of t29) and top-final per stage
+                        the spaced round of t29), top-eco-lane-vt (lane drivers to SLVT) and top-final per stage
     make top-congestion the congestion map of the top's global route
     make checks         the project's own checks for both revisions (scripts/checks.mk)
     make handoff        GDS, netlist, LEF, Liberty, SPEF and SDC of both levels for chip integration (REV=a0 or b0)
