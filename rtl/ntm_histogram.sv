@@ -17,7 +17,7 @@ module ntm_histogram #(
 
   // CONTROL
   input  logic                     count_enable,
-  input  logic                     clear_start,    // the register block raises it only while counting is stopped
+  input  logic                     clear_start,    // one cycle, from a write that clears while counting is stopped
   input  logic [6:0]               read_index,     // {window, bin} for software
 
   // STATUS AND EVENTS
@@ -84,7 +84,8 @@ module ntm_histogram #(
   logic        forward_old_t5;
 
   assign closing           = result_valid & result_tracked & result_last;
-  assign binned            = closing & result_match & count_enable & ~busy;
+  // The pulse cycle of a clear counts as clearing: a write may start counting in the same cycle
+  assign binned            = closing & result_match & count_enable & ~busy & ~clear_start;
   assign soft_read         = ~binned & ~count_enable & ~busy;
   assign address           = binned ? {result_window, latency_bin(result_latency)} : read_index;
   assign latency_saturated = (|result_latency[47:32]) ? 32'hFFFFFFFF : result_latency[31:0];
