@@ -163,6 +163,9 @@ export DETAILED_ROUTE_END_ITERATION = 3
 export NTM_ECO_ROUTE_ITERATIONS = 12
 # Stage register scan enable loads behind one buffer of the clock ECO's split (eco_clock.tcl, run t25)
 export NTM_ECO_SE_GROUP ?= 12
+# Other scan enable nets are split when a pin reads over this slew (ps, extracted, either corner) in the clock ECO;
+# sign-off's limit is 320 ps, and the ECO's own cells and routes come after its reading
+export NTM_ECO_SE_SLEW ?= 250
 # Largest spread of register clock arrivals, in the clock ECO's model, that its shift of the probes against the
 # top's registers may accept while it brings their mean arrivals together (eco_clock.tcl). The model read 7.0 ps
 # above flat timing at SS and 2.1 ps at FF in run t26 (88.4 and 80.0 ps against 81.4 and 77.9); the target is 100.

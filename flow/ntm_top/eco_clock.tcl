@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
 source $::env(NTM_ROOT)/flow/ntm_top/clock_arrival.tcl
+source $::env(NTM_ROOT)/flow/ntm_top/eco_route.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -288,17 +289,20 @@ report_electrical "Before repair"
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 report_electrical "After repair"
 
-# SCAN ENABLE IN THE NORTH BAND
+# SCAN ENABLE SPLIT
 # repair_design estimates its own wires and has none on the routed database, so it reads the wire load model,
 # which takes no wire: in run t25 it found 30 nets where this session's extracted timing counted 667 pins over
 # the slew limit, and 244 of those were the stage registers' scan enable pins, up to 486 ps, on nets of 27 to 48
-# loads over 65 to 115 um of the band behind one BUFx16f. Each such net's stage register loads go in groups of
-# at most NTM_ECO_SE_GROUP, in x order, behind a buffer of their own at the group's centre.
+# loads over 65 to 115 um of the band behind one BUFx16f. In run t31 a scan enable net of 57 loads in the top
+# region (u_arbiter) reached 320.4 ps at sign-off behind a BUFx24. Each stage register net, and each other net
+# whose scan enable pins read over NTM_ECO_SE_SLEW here, has its scan enable loads put in groups of at most
+# NTM_ECO_SE_GROUP, in x order, behind a buffer of their own at the group's centre.
 set se_cell BUFx4f_ASAP7_75t_R
 set se_group $::env(NTM_ECO_SE_GROUP)
+set se_slew [expr {$::env(NTM_ECO_SE_SLEW) * 1e-12}]
 set se_nets [dict create]
 foreach inst [$block getInsts] {
-  if {![string match u_stage_* [$inst getName]]} {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
   set iterm [$inst findITerm SE]
@@ -312,10 +316,23 @@ foreach inst [$block getInsts] {
   dict lappend se_nets [$net getName] $iterm
 }
 set se_split 0
+set se_slow 0
 set se_buffers 0
 foreach {name iterms} $se_nets {
   if {[llength $iterms] <= $se_group} {
     continue
+  }
+  set stage [string match u_stage_* [[[lindex $iterms 0] getInst] getName]]
+  if {!$stage} {
+    set worst 0.0
+    foreach iterm $iterms {
+      set worst [expr {max($worst, [pin_slew $iterm])}]
+    }
+    if {$worst <= $se_slew} {
+      continue
+    }
+    incr se_slow
+    utl::info FLW 917 [format "Scan enable net %s: %d loads, worst pin slew %.1f ps" $name [llength $iterms] [expr {$worst * 1e12}]]
   }
   incr se_split
   set placed [lsort -real -index 0 [lmap iterm $iterms {
@@ -329,12 +346,18 @@ foreach {name iterms} $se_nets {
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     set pins [lmap entry $group { get_pins "[[lindex $entry 2] getName]/SE" }]
+
+    # b0's top runs this ECO again on a0's, whose split buffers keep their names
     incr se_buffers
+    while {[$block findInst scan_enable_split_$se_buffers] ne "NULL"} {
+      incr se_buffers
+    }
     insert_buffer -buffer_cell $se_cell -load_pins $pins -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] \
       -buffer_name scan_enable_split_$se_buffers -net_name scan_enable_split_$se_buffers
   }
 }
-utl::info FLW 906 "$se_split scan enable nets of the stage registers split, $se_buffers buffers of at most $se_group loads"
+utl::info FLW 906 "$se_split scan enable nets split ($se_slow of them outside the stage registers, over\
+  $::env(NTM_ECO_SE_SLEW) ps), up to buffer $se_buffers, groups of at most $se_group loads"
 report_electrical "After the scan enable split"
 
 # SETUP AND HOLD
@@ -459,7 +482,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-source $::env(NTM_ROOT)/flow/ntm_top/eco_route.tcl
 eco_unroute $touched
 utl::info FLW 975 "Clock ECO: $added cells added, [llength $resized] resized, [dict size $touched] nets routed again\
   ($neighbours of them for the cells beside the new and resized ones)"
