@@ -299,7 +299,7 @@ report_electrical "After repair"
 # NTM_ECO_SE_GROUP, in x order, behind a buffer of their own at the group's centre.
 set se_cell BUFx4f_ASAP7_75t_R
 set se_group $::env(NTM_ECO_SE_GROUP)
-set se_slew [expr {$::env(NTM_ECO_SE_SLEW) * 1e-12}]
+set se_slew $::env(NTM_ECO_SE_SLEW)
 set se_nets [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -332,7 +332,7 @@ foreach {name iterms} $se_nets {
       continue
     }
     incr se_slow
-    utl::info FLW 917 [format "Scan enable net %s: %d loads, worst pin slew %.1f ps" $name [llength $iterms] [expr {$worst * 1e12}]]
+    utl::info FLW 917 [format "Scan enable net %s: %d loads, worst pin slew %.1f ps" $name [llength $iterms] $worst]
   }
   incr se_split
   set placed [lsort -real -index 0 [lmap iterm $iterms {
