@@ -169,9 +169,15 @@ above, and an output delay is the budget less it (at SS the tap inputs read 989 
      - fabric_clk
      - a tenth of the period
      - 0
-   * - noc_rst_n, fabric_rst_n, xtrig_in
+   * - noc_rst_n, fabric_rst_n
      - none
      - 937.5 ps to the first synchronizer stage
+     - not checked
+   * - xtrig_in
+     - none, sampled on fabric_clk
+     - 937.5 ps to the first synchronizer stage. A rise is seen when the input is low and then high for at least
+       two fabric_clk periods (8 ns) each, or for one period when it is driven from fabric_clk within the 2.0 ns
+       budget of the AHB-Lite inputs.
      - not checked
 
 The tap inputs go through a port buffer straight into the probe's tap register, and the trace port has its
@@ -219,12 +225,12 @@ while the logic behind it is in reset, and the first access after either reset e
      - counted
    * - AHB-Lite
      - accesses end with ERROR, and one pending on the noc side is aborted with ERROR
-     - HREADYOUT low during the reset and until the noc half is idle; a response in flight is discarded
+     - HREADYOUT high and HRESP low in reset. An access taken in reset is held and served once the slave runs,
+       or refused with ERROR. After the reset an access waits until the noc half is idle. A response in flight
+       is discarded.
    * - freeze and xtrig_out
      - freeze cleared
      - freeze runs on, xtrig_in synchronizers reset
-
-The AHB master must be idle while fabric_rst_n is low.
 
 Scan
 ====

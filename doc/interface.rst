@@ -130,7 +130,9 @@ probe's field.
      - in
      - 4
      - asynchronous
-     - cross-trigger inputs, a rising edge triggers when enabled
+     - cross-trigger inputs, sampled on fabric_clk. A rise is seen when the input is low and then high for at
+       least two fabric_clk periods (8 ns) each, or for one period when it is driven from fabric_clk within the
+       2.0 ns input budget of the AHB-Lite inputs. A rise that is seen triggers when enabled.
    * - xtrig_out
      - out
      - 4
@@ -379,8 +381,9 @@ Top registers
 Probe registers
 ===============
 
-Offsets are word offsets (``cfg_addr``). The byte address is ``0x1000 * (n + 1) + 4 * offset``. Window
-registers of windows at or above ``WINDOWS`` read 0 and ignore writes. Every register resets with the noc reset.
+Offsets are word offsets (``cfg_addr``). The byte address is ``0x1000 * (n + 1) + 4 * offset``. Every register
+of a window at or above ``WINDOWS`` (HITS_w, SNAP_HITS_w, 0x040 + 8w to 0x045 + 8w and 0x080 + 8w to 0x084 + 8w)
+reads 0 and ignores writes. Every register resets with the noc reset.
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +408,8 @@ registers of windows at or above ``WINDOWS`` read 0 and ignore writes. Every reg
      - STATUS
      - R
      - see contents
-     - [0] frozen, [1] hist_busy (1 during the 128-cycle clear after reset), [2] buffer 0 filling (1 after
-       reset), [3] buffer 1 filling, [7:4] drain_count
+     - [0] frozen (trig_freeze at the pins two cycles before), [1] hist_busy (1 during the 128-cycle clear
+       after reset), [2] buffer 0 filling (1 after reset), [3] buffer 1 filling, [7:4] drain_count
    * - 0x003
      - INTERVAL
      - RW
