@@ -21,7 +21,7 @@ state per tag, and a dropped record would break the chain for the flits after it
 
 A response carries a CRC when all of these hold:
 
-- CTRL.crc_enable is 1, read together with CTRL.trace_enable when the RSP record is formed;
+- CTRL.crc_enable is 1, read in the same cycle as CTRL.trace_enable (specification, "Trace records");
 - the response is tracked and its request was a read (opcode 0);
 - it produces an RSP record under the a0 rules.
 

@@ -285,7 +285,7 @@ Each response flit has exactly one outcome:
    * - outcome
      - condition
    * - binned
-     - tracked, last, the request had a first match, counting enabled and no histogram clear running
+     - tracked, last, the request had a first match, counting enabled and no histogram clear ("Histogram")
    * - unbinned
      - tracked, last, and not binned
    * - beat
@@ -307,8 +307,10 @@ half's carry at the end of T6. A read of LAT_SUM_HI in the cycle between can the
 two halves of the sum, which are read in two accesses, the statistics are consistent once counting is stopped.
 
 Reset starts a clear of all 128 words and of the statistics, one word per cycle, and so does a write of
-CTRL.hist_clear when CTRL.count_enable was 0 before the write. CTRL.count_enable gates only the binning and the
-statistics. Software reads the bins only while counting is stopped, because the
+CTRL.hist_clear when CTRL.count_enable was 0 before the write. A clear runs in the 128 cycles after its hist_clear
+pulse, and STATUS.hist_busy and the HIST reads of 0 follow it. A response whose binning is decided in the pulse
+cycle or during the clear is unbinned. A hist_clear written while a clear runs is ignored. CTRL.count_enable gates
+only the binning and the statistics. Software reads the bins only while counting is stopped, because the
 read-modify-write uses the RAM's read port every cycle at full load.
 
 Flit counter
@@ -318,21 +320,28 @@ Totals are 32-bit wrapping counters that count from reset or from a write of CTR
 counts run in parallel over the interval set in INTERVAL (in cycles, 0 stops the timer). At the end of each
 interval the interval counts are copied into the snapshot registers and restarted, the interval sequence number
 advances, and a CNT record is produced when CTRL.cnt_record is set. The CNT record carries the sequence number
-after it advances. A write of INTERVAL restarts the timer and the interval counts.
+after it advances. A write of INTERVAL restarts the timer and the interval counts. The CNT record reaches the
+packer two cycles after the interval's last cycle, behind that packer cycle's RSP and REQ records. None is written
+when trig_freeze is high at the pins in the interval's last cycle or the cycle after.
 
 Each count is taken at a fixed stage, and an event counts in the interval in which it reaches that stage.
-REQ_SEEN, RSP_SEEN and IGNORED count at T0, HITS at T1, TRACKED, POSTED, REUSED, BEATS and ORPHANS at T3, and
-BINNED and UNBINNED at T4. Events in the last cycle of an interval go into its snapshot.
+REQ_SEEN, RSP_SEEN and IGNORED count at T0, HITS at T1, TRACKED, POSTED, REUSED, BEATS and ORPHANS at T3,
+BINNED and UNBINNED at T4, and REC_WRITTEN and REC_DROPPED at T6, the cycle after the room check. Events in the
+last cycle of an interval go into its snapshot. An event that reaches its counting stage in the cycle in which
+CTRL.clear_counters or an INTERVAL write acts is lost from the counts that restart then, and a snapshot taken in
+that cycle holds it.
 
 Trace records
 -------------
 
-A request produces a REQ record when trace is enabled, capture is not frozen, and its first match window has
-its trace bit set. A tracked response produces an RSP record under the same rule for its stored window. An orphan
+A request produces a REQ record when trace is enabled, capture is not frozen, and its first match window has its
+trace bit set. A tracked response produces an RSP record under the same rule for its stored window. An orphan
 produces an RSP record when both CTRL.trace_enable and CTRL.orphan_trace are set. A window's control register is
-read whole, at T0 for a request and at T2 for a response. A record carries the 64-bit payload lane selected by its
-window's lane field when the window's payload bit is set, so orphans never carry one. A request that hits a
-window with its trigger bit set raises trig_event.
+read whole, at T0 for a request and at T2 for a response. CTRL.trace_enable, CTRL.orphan_trace and, in b0,
+CTRL.crc_enable are read at T3 for both records of a tap cycle, and CTRL.count_enable is read at T3 for binning. A
+request is compared with BASE, LIMIT and MATCH as they stand at its T0. A record carries the 64-bit payload lane
+selected by its window's lane field when the window's payload bit is set, so orphans never carry one. A request
+that hits a window with its trigger bit set raises trig_event.
 
 Records are a stream of 16-bit halfwords. Halfword ``k`` of a 128-bit buffer word is bits ``16k+15:16k``, and
 bit ``i`` of a record lies in bit ``i mod 16`` of its halfword ``i/16``. A record may continue in the next word of
@@ -507,8 +516,9 @@ opens and when a data record is dropped. The timestamp reference is set by every
 address reference by every REQ record written. A REQ record is written as REQ_DELTA when both references are
 valid, its timestamp delta fits 16 bits and its address delta fits 20 bits signed. An RSP record is written as
 RSP_DELTA when the timestamp reference is valid and its delta fits 12 bits. Otherwise the full form is written.
-The room check uses the size of the form the record will take. CNT and MARK records carry no timestamp and do
-not change the references. The RSP record of a tap cycle is written before its REQ record, so timestamps in the
+The room check uses the size of the form the record will take. Timestamp and address deltas are taken modulo
+2^48, and a decoder adds them modulo 2^48. CNT and MARK records carry no timestamp and do not change the
+references. The RSP record of a tap cycle is written before its REQ record, so timestamps in the
 stream never go backwards and a tag that is closed and reopened in one cycle reads closed first.
 
 Buffers and drain
@@ -531,11 +541,12 @@ accounts for every grant seen at the probe's pin two or more cycles earlier. For
 ``g`` the probe drives drain_valid with the even word in cycle ``g+3`` and the odd word in cycle ``g+4``. A
 buffer is empty again once its last flit has been read.
 
-While trig_freeze is high the probe produces no records, closes its filling buffer as on a flush and opens none.
-A record is not produced from a flit that reaches the encoder while trig_freeze is high, and records already
-in the pipeline when the freeze reaches the packer are discarded and not counted as dropped, as is a pending
-CNT. The count of drops for the next MARK is kept.
-Draining goes on. When trig_freeze falls, the first buffer that is empty opens.
+While trig_freeze is high the probe produces no records and opens no buffer. The freeze closes the filling buffer
+as a flush does, but also when it holds nothing, so no buffer is filling while frozen, apart from the one cycle in
+which a close waits for the word slot ("Cross-triggers and freeze"). A record is not produced from a flit that
+reaches the encoder while trig_freeze is high, and records already in the pipeline when the freeze reaches the
+packer are discarded and not counted as dropped, as is a pending CNT. The count of drops for the next MARK is
+kept. Draining goes on. When trig_freeze falls, the first buffer that is empty opens.
 
 Top level
 =========
@@ -780,7 +791,7 @@ from the grant register, in one cycle across the strip ("Clocking of the probe l
 it takes a stage register, which makes the loop 11 + R cycles and the minimum 14 credits.
 
 A probe delivers at most one word a cycle and loses cycles at each buffer swap, so one flit per cycle needs
-three or more probes with trace.
+three or more probes with trace, and three that always have flits waiting sustain it.
 
 Reset
 =====
