@@ -45,7 +45,7 @@ reason = "HTRANS bit 0 tells SEQ from NONSEQ, which a slave with single-beat reg
 [[crossing]]
 scheme = "reset"
 from = ["noc_rst_n", "fabric_rst_n"]
-reason = "asynchronous reset inputs, each into the three-stage reset synchronizer of its clock"
+reason = "asynchronous reset inputs, each into the two-register reset synchronizer of its clock"
 
 [[crossing]]
 scheme = "synchroniser"
