@@ -13,7 +13,7 @@ level (``ntm_top``). The measurements follow *Runtime Networks-on-Chip Performan
 difference of two timestamps of one transaction, taken to the last flit of the response (section 4.1.4). Monitor
 traffic is excluded by its class (section 4.3.3).
 
-Ports and registers are specified in the interface document (``doc/interface.rst``). This document gives the
+Ports and registers are specified in "Jarandilla-NTM interface". This document gives the
 units, the pipeline, the record formats, the reset behaviour and the derivation of the main sizes.
 
 Levels, clocks and modes

@@ -3,8 +3,8 @@ b0 drop: read CRC patch
 =========================
 
 Revision b0 adds a CRC-16 of each read response flit's data to the flit's RSP record, enabled by CTRL bit 4
-(crc_enable). The function, the register bit and the record formats are specified in the b0 revision
-document (``doc/revision_b0.rst``). a0 ships without the drop, so the a0 files stay as they are and b0 is built
+(crc_enable). The function, the register bit and the record formats are specified in "Jarandilla-NTM
+revision b0: read CRC". a0 ships without the drop, so the a0 files stay as they are and b0 is built
 from a copy of them with this patch applied.
 
 Files

@@ -155,7 +155,7 @@ Neither top is signed off.
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
 - Hand-off. `make handoff REV=a0` writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and stand-alone
-  SDCs per mode and corner, of both levels; doc/integration.rst gives the integration notes. On t17 every
+  SDCs per mode and corner, of both levels; the integration notes (doc/) go with them. On t17 every
   hand-off SDC reads in OpenSTA without a warning. `make signoff` builds both revisions of both levels and fails
   unless every level gives SIGNOFF PASS and every own check passes; it has not been run whole.
 - The final outlines stand: probe die 177.552 x 95.31 um, core 177.552 x 94.77 um; top die and core
