@@ -100,6 +100,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lreplace $order $start [expr {$start + 1}] [lindex $order [expr {$start + 1}]] [lindex $order $start]]
     incr start
   }
+  # With two gated flops at the head the swaps above leave one there, so the first free flop comes forward
+  if {[gated [lindex $order 0 0]]} {
+    set free 1
+    while {$free < [llength $order] - 1 && [gated [lindex $order $free 0]]} {
+      incr free
+    }
+    set order [linsert [lreplace $order $free $free] 0 [lindex $order $free]]
+  }
   if {[gated [lindex $order 0 0]]} {
     utl::error FLW 916 "Chain $chain can only start on a gated flop"
   }
