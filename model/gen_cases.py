@@ -63,6 +63,7 @@ CMD_RESET_FLITS = 0x4A
 CMD_TS_COVERAGE = 0x4B
 CMD_PIPELINE = 0x4C
 CMD_RESET_SWEEP = 0x4D
+CMD_CLEAR_SWEEP = 0x4E
 CMD_NOTE = 0x50
 
 READ_COUNTED = 1 << 4
@@ -322,6 +323,17 @@ class Program:
         model = self.probes[probe]
         self.emit([CMD_WRITE, probe_address(probe, P_CTRL), model.ctrl | CTRL_CLEAR_COUNTERS],
                   "write probe %d clear_counters in mid-traffic" % probe)
+        model.count = None
+        model.hits = None
+
+    def clear_sweep(self, probe, address):
+        """Reads to `address`, whose first match must be window 0, answered around CTRL writes that start
+        counting and clear. The bench drives and judges them itself, so the probe's counters, statistics and
+        histogram are unknown to the model from here on."""
+        model = self.probes[probe]
+        self.settle()
+        self.emit([CMD_CLEAR_SWEEP, probe, address & MASK32, address >> 32],
+                  "probe %d responses around a write that starts counting and clears" % probe)
         model.count = None
         model.hits = None
 
@@ -838,6 +850,9 @@ def case_histogram(windows):
         program.write(probe_address(p, P_CTRL), 0, "probe %d counting off" % p)
         program.check_histogram(p, indices=used[p])
         program.check_statistics(p)
+
+    # a response decided in the pulse cycle of such a clear
+    program.clear_sweep(0, base)
     program.end()
     return program
 

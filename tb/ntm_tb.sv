@@ -11,6 +11,13 @@ module ntm_tb;
   localparam int HIST_CLEAR_CYCLES = 128;
   localparam int FREEZE_SET = 4;                    // a trigger request driven in cycle c sets the freeze register in c + 4
 
+  // response offsets of the clear sweep, in noc cycles from the edge that takes the CTRL write's data
+  localparam int CLEAR_FIRST = -4;
+  localparam int CLEAR_LAST = 28;
+  localparam int CLEAR_AFTER = 200;
+  localparam int CLEAR_LEAD = 11;                   // that edge comes 11 or 12 cycles into the trial's traffic
+  localparam logic [6:0] CLEAR_TAG = 7'd9;
+
   // COMMANDS
 
   localparam int CMD_END = 'h00;
@@ -63,6 +70,7 @@ module ntm_tb;
   localparam int CMD_TS_COVERAGE = 'h4B;
   localparam int CMD_PIPELINE = 'h4C;
   localparam int CMD_RESET_SWEEP = 'h4D;
+  localparam int CMD_CLEAR_SWEEP = 'h4E;
   localparam int CMD_NOTE = 'h50;
 
   localparam int KIND_REQ = 1;
@@ -83,6 +91,14 @@ module ntm_tb;
   localparam int EV_BEAT = 9;
   localparam int EV_ORPHAN = 10;
   localparam int EV_HITS = 12;                      // one bit per window
+
+  // probe registers
+  localparam logic [9:0] P_CTRL = 10'h001;
+  localparam logic [9:0] P_BINNED = 10'h015;
+  localparam logic [9:0] P_UNBINNED = 10'h016;
+  localparam logic [9:0] P_LAT_COUNT_0 = 10'h084;
+  localparam logic [9:0] P_HIST_INDEX = 10'h0C0;
+  localparam logic [9:0] P_HIST_READS = 10'h0C1;
 
   // DUT PORTS
 
@@ -329,6 +345,8 @@ module ntm_tb;
   logic [1:0]  filling_before [PROBES];
   int unsigned flush_trials;
   int unsigned flush_held_hits;
+  int unsigned clear_trials;
+  int unsigned clear_misses;
 
   // AHB
   logic        ahb_abort;
@@ -2642,6 +2660,136 @@ module ntm_tb;
     end
   endtask
 
+  // HISTOGRAM CLEAR AND BINNING
+
+  function automatic logic [15:0] probe_register(input int p, input logic [9:0] offset);
+    return 16'(16'h1000 * (p + 1)) + {4'd0, offset, 2'b00};
+  endfunction
+
+  function automatic logic [4:0] latency_bin(input int unsigned latency);
+    int unsigned bin;
+    bin = 0;
+    while (bin < 31 && (latency >> (bin + 1)) != 0) bin++;
+    return 5'(bin);
+  endfunction
+
+  // One read on CLEAR_TAG through window 0 of probe p, and a CTRL write from 0x002 to 0x203 that starts counting
+  // and clears. Offsets count from the edge that ends the write's first data-phase cycle, which takes HWDATA and
+  // starts the request across, so cfg_valid and the clear pulse keep one distance from it in every trial. A
+  // positive offset is placed once that edge is seen and is exact, and the others are placed ahead of it and
+  // measured afterwards. BINNED and UNBINNED are totals, so the caller keeps their last values.
+  task automatic clear_trial(input int p, input logic [47:0] address, input int offset, inout logic [31:0] binned,
+                             inout logic [31:0] unbinned, output int unsigned reach);
+    request_t    request;
+    response_t   response;
+    int unsigned anchor;
+    int unsigned answered;
+    int unsigned response_cycle;
+    int          actual;
+    logic [4:0]  bin;
+    logic [31:0] binned_now;
+    logic [31:0] unbinned_now;
+    logic [31:0] lat_count;
+    logic [31:0] hist_reads;
+    string       outcome;
+    string       expected;
+    if (segment_running || segment_queue.size() != 0) fail("a clear trial needs idle taps");
+
+    request = '0;
+    request.valid = 1'b1;
+    request.address = address;
+    request.tag = CLEAR_TAG;
+    response = '0;
+    response.valid = 1'b1;
+    response.tag = CLEAR_TAG;
+    response.last = 1'b1;
+
+    // request in the first cycle of the traffic
+    directed_request[p * 65536] = request;
+    if (offset <= 0) directed_response[p * 65536 + CLEAR_LEAD + offset] = response;
+    enqueue(8'd3, CLEAR_LEAD + ((offset > 0) ? offset : 0) + 16, 0, '0);
+
+    fork
+      write_okay(probe_register(p, P_CTRL), 32'h203);
+      begin
+        // The master drives the bus just after an edge, so the address phase is looked for mid-cycle
+        do @(negedge fabric_clk);
+        while (ahb_hsel !== 1'b1 || ahb_htrans[1] !== 1'b1 || ahb_hready !== 1'b1);
+        repeat (2) @(posedge fabric_clk);
+        anchor = cycle;
+        if (offset > 0) directed_response[p * 65536 + int'(anchor - segment_start) + offset] = response;
+      end
+    join
+    answered = cycle;
+    response_cycle = (offset > 0) ? anchor + offset : segment_start + CLEAR_LEAD + offset;
+    actual = int'(response_cycle) - int'(anchor);
+    reach = answered - anchor;
+    bin = latency_bin(response_cycle - segment_start);
+
+    // read back once the clear and the response are over
+    while (cycle < answered + HIST_CLEAR_CYCLES || cycle < response_cycle + 8) @(posedge fabric_clk);
+    write_okay(probe_register(p, P_CTRL), 32'h002);
+    read_value(probe_register(p, P_BINNED), binned_now);
+    read_value(probe_register(p, P_UNBINNED), unbinned_now);
+    read_value(probe_register(p, P_LAT_COUNT_0), lat_count);
+    write_okay(probe_register(p, P_HIST_INDEX), 32'(bin));
+    read_value(probe_register(p, P_HIST_READS), hist_reads);
+
+    if (binned_now - binned == 1 && unbinned_now == unbinned && lat_count == 1 && hist_reads == 1) begin
+      outcome = "binned";
+    end else if (binned_now == binned && unbinned_now - unbinned == 1 && lat_count == 0 && hist_reads == 0) begin
+      outcome = "unbinned";
+    end else begin
+      outcome = "neither binned nor unbinned";
+    end
+
+    // A response closed before the clear ends is unbinned, whether counting was still off or the clear ran. The
+    // clear starts after the write data is taken and runs 128 cycles, and it has ended 124 cycles after the answer.
+    expected = "binned or unbinned";
+    if (response_cycle + 8 <= anchor + HIST_CLEAR_CYCLES) expected = "unbinned";
+    if (response_cycle >= answered + HIST_CLEAR_CYCLES) expected = "binned";
+
+    clear_trials++;
+    if (verbose) begin
+      $display("clear trial: response %0d cycles after the write data, write answered after %0d: %s", actual, reach,
+               outcome);
+    end
+    if (outcome == "neither binned nor unbinned" || (outcome != expected && expected != "binned or unbinned")) begin
+      clear_misses++;
+      error($sformatf("CHECK hist_clear_binning: probe %0d, response %0d noc cycles after the write data of CTRL = 203 (answered after %0d): %s, expected %s (BINNED +%0d, UNBINNED +%0d, LAT_COUNT_0 %0d, HIST_READS[%0d] %0d)",
+                      p, actual, reach, outcome, expected, binned_now - binned, unbinned_now - unbinned, lat_count,
+                      bin, hist_reads));
+    end
+    binned = binned_now;
+    unbinned = unbinned_now;
+  endtask
+
+  // The clear pulse comes four cycles before the cfg bus answers the write, and a response is decided four
+  // cycles after the tap pins, so the responses must run from before the write data to within a few cycles of
+  // the write's answer.
+  task automatic clear_sweep(input int p, input logic [47:0] address);
+    logic [31:0] binned;
+    logic [31:0] unbinned;
+    int unsigned reach;
+    int unsigned widest;
+    write_okay(probe_register(p, P_CTRL), 32'h002);
+    read_value(probe_register(p, P_BINNED), binned);
+    read_value(probe_register(p, P_UNBINNED), unbinned);
+    widest = 0;
+    for (int offset = CLEAR_FIRST; offset <= CLEAR_LAST; offset++) begin
+      clear_trial(p, address, offset, binned, unbinned, reach);
+      widest = (reach > widest) ? reach : widest;
+    end
+    clear_trial(p, address, CLEAR_AFTER, binned, unbinned, reach);
+    $display("clear sweep on probe %0d: responses %0d to %0d and %0d cycles after the write data, writes answered after %0d cycles at most",
+             p, CLEAR_FIRST, CLEAR_LAST, CLEAR_AFTER, widest);
+    if (CLEAR_LAST + 4 < int'(widest)) begin
+      clear_misses++;
+      error($sformatf("CHECK hist_clear_binning: responses end %0d cycles after the write data, but a write was answered after %0d, so the sweep may miss the clear pulse",
+                      CLEAR_LAST, widest));
+    end
+  endtask
+
   // ROUND ROBIN
 
   // With every probe holding flits for the whole window, round robin gives each the same share within one.
@@ -3102,6 +3250,10 @@ module ntm_tb;
           error_cut(int'(command[pc + 1]), command[pc + 2][0], command[pc + 3][15:0], command[pc + 4][2:0]);
           pc += 5;
         end
+        CMD_CLEAR_SWEEP: begin
+          clear_sweep(int'(command[pc + 1]), {command[pc + 3][15:0], command[pc + 2]});
+          pc += 4;
+        end
         CMD_NOTE: begin
           $display("note %0d at noc cycle %0d", command[pc + 1], cycle);
           pc += 2;
@@ -3168,6 +3320,8 @@ module ntm_tb;
     sweep_open = 1'b0;
     sweep_rows = 0;
     sweep_misses = 0;
+    clear_trials = 0;
+    clear_misses = 0;
     ts_origin = '0;
     epoch_checks = 0;
     epoch_all_cycles = 0;
@@ -3287,6 +3441,8 @@ module ntm_tb;
     $display("CHECK register_pipeline: %0d back-to-back sequences, %0d misses", pipelines, pipeline_misses);
     $display("CHECK reset_in_access: %0d noc resets judged in sweeps over an access, %0d misses", sweep_rows,
              sweep_misses);
+    $display("CHECK hist_clear_binning: %0d responses around a CTRL write that starts counting and clears, %0d misses",
+             clear_trials, clear_misses);
     if (errors != 0) begin
       fail($sformatf("%0d errors", errors));
     end

@@ -1,6 +1,6 @@
 --- a/tb/ntm_tb.sv
 +++ b/tb/ntm_tb.sv
-@@ -182,6 +182,8 @@
+@@ -198,6 +198,8 @@
      logic [19:0] latency;
      logic        has_payload;
      logic [63:0] payload;
@@ -9,7 +9,7 @@
      logic [7:0]  sequence_number;
      logic [15:0] requests;
      logic [15:0] responses;
-@@ -241,6 +243,7 @@
+@@ -257,6 +259,7 @@
    logic [47:0] sb_start [PROBES][128];
    logic        sb_has_window [PROBES][128];
    logic [1:0]  sb_window [PROBES][128];
@@ -17,7 +17,7 @@
    logic [31:0] digest [PROBES];
    int unsigned digest_requests [PROBES];
    int unsigned digest_responses [PROBES];
-@@ -315,6 +318,8 @@
+@@ -331,6 +334,8 @@
    logic [47:0] room_first_ts [PROBES];      // the first data record written to the current buffer
    record_t     cnt_records [PROBES][$];
    int unsigned loss [PROBES];
@@ -26,7 +26,7 @@
    int unsigned interval_length [PROBES];
    int unsigned interval_write_start [PROBES];
    int unsigned interval_write_end [PROBES];
-@@ -389,9 +394,9 @@
+@@ -407,9 +412,9 @@
        KIND_REQ: return $sformatf("REQ%s ts=%0d w=%0d addr=%h tag=%0d src=%h op=%0d len=%0d qos=%0d user=%0d p=%0d:%h",
                                   form, r.ts, r.window, r.address, r.tag, r.src, r.op,
                                   r.length, r.qos, r.user, r.has_payload, r.payload);
@@ -38,7 +38,7 @@
        KIND_CNT: return $sformatf("CNT seq=%0d req=%0d rsp=%0d", r.sequence_number, r.requests, r.responses);
        default: return $sformatf("MARK %0d", r.dropped);
      endcase
-@@ -546,6 +551,19 @@
+@@ -564,6 +569,19 @@
  
    // SCOREBOARD
  
@@ -58,7 +58,7 @@
    function automatic void add_digest(input int p, input logic [31:0] word);
      digest[p] = (digest[p] ^ word) * 32'h01000193;
    endfunction
-@@ -563,6 +581,7 @@
+@@ -581,6 +599,7 @@
        add_digest(p, 32'(r.latency));
        add_digest(p, 32'(r.tag) | (32'(r.src) << 8) | (32'(r.status) << 16) | (32'(r.last) << 18)
                      | (32'(r.user) << 19));
@@ -66,7 +66,7 @@
        digest_responses[p]++;
      end
      add_digest(p, r.payload[31:0]);
-@@ -621,6 +640,10 @@
+@@ -639,6 +658,10 @@
              r.has_payload = 1'b1;
              r.payload = lane(p, r.window, response.data);
            end
@@ -77,7 +77,7 @@
            add_expected(p, r);
          end
        end else begin
-@@ -658,6 +681,7 @@
+@@ -676,6 +699,7 @@
          sb_start[p][request.tag] = ts;
          sb_has_window[p][request.tag] = has_first;
          sb_window[p][request.tag] = first;
@@ -85,7 +85,7 @@
        end else begin
          events_at[p][index][EV_POSTED] = 1'b1;
        end
-@@ -696,6 +720,7 @@
+@@ -714,6 +738,7 @@
        sb_start[p][tag] = '0;
        sb_has_window[p][tag] = 1'b0;
        sb_window[p][tag] = '0;
@@ -93,7 +93,7 @@
      end
      digest[p] = 32'h811C9DC5;
      digest_requests[p] = 0;
-@@ -843,6 +868,8 @@
+@@ -861,6 +886,8 @@
        4'd4: return payload ? 8 : 4;
        4'd5: return 3;
        4'd6: return 3;
@@ -102,7 +102,7 @@
        default: return 0;
      endcase
    endfunction
-@@ -886,9 +913,10 @@
+@@ -904,9 +931,10 @@
          decode_ts_valid[p] = 1'b1;
          decode_address_valid[p] = 1'b1;
        end
@@ -115,7 +115,7 @@
          r.has_payload = bits[4];
          r.window = bits[6:5];
          r.orphan = bits[7];
-@@ -896,7 +924,12 @@
+@@ -914,7 +942,12 @@
            r.ts = bits[55:8];
            {r.latency, response_user, r.last, r.status, r.src, r.tag} = bits[95:56];
            r.user = 3'(response_user);
@@ -129,7 +129,7 @@
          end else begin
            if (!decode_ts_valid[p]) begin
              error($sformatf("probe %0d RSP_DELTA with no earlier record in the stream", p));
-@@ -905,7 +938,12 @@
+@@ -923,7 +956,12 @@
            {r.latency, response_user, r.last, r.status, r.src, r.tag} = bits[59:20];
            r.user = 3'(response_user);
            if (bits[63:60] != 0) error($sformatf("probe %0d RSP_DELTA zero bits set", p));
@@ -143,7 +143,7 @@
          end
          decode_ts[p] = r.ts;
          decode_ts_valid[p] = 1'b1;
-@@ -1000,7 +1038,7 @@
+@@ -1018,7 +1056,7 @@
        if (!tail_shape) begin
          base_word[p] = stream_words[p];
          buffer_serial[p] += 1;
@@ -152,7 +152,7 @@
          boundary_known[p] = 1'b0;
        end
        if (verbose) begin
-@@ -1406,7 +1444,7 @@
+@@ -1424,7 +1462,7 @@
        return e.address == d.address && e.op == d.op && e.length == d.length && e.qos == d.qos && e.user == d.user;
      end
      return e.orphan == d.orphan && e.status == d.status && e.last == d.last && e.user == d.user
@@ -161,7 +161,7 @@
    endfunction
  
    function automatic logic ts_agrees(input int p, input record_t e, input record_t d);
-@@ -1425,6 +1463,45 @@
+@@ -1443,6 +1481,45 @@
      return match_ts_valid[p] && ts_delta < 48'h1000;
    endfunction
  
@@ -207,7 +207,7 @@
    // Deltas are taken only against the last record written, and both reference valid bits clear at a buffer
    // open and at every drop. Where the buffer starts are not known, only a delta without a reference is caught.
    task automatic check_form(input int p, input record_t e, input record_t d);
-@@ -1474,6 +1551,7 @@
+@@ -1492,6 +1569,7 @@
      form.full = !delta_fits(p, e);
      size = record_halfwords(e.kind == KIND_REQ ? (form.full ? 4'd1 : 4'd2) : (form.full ? 4'd3 : 4'd4),
                              e.has_payload);
@@ -215,7 +215,7 @@
      limit = (e.ts <= room_first_ts[p] + 48'd1) ? 15 : 23;
      if (room_prev_ts[p] == e.ts) begin
        // the RSP record of the same tap cycle was written just before
-@@ -1633,6 +1711,7 @@
+@@ -1651,6 +1729,7 @@
                          show(e)));
        end
        check_form(p, e, d);
@@ -223,7 +223,7 @@
        if (found == 0) quiet_check(p, e, d);
        if (!room_prev_valid[p] || room_prev[p].position != d.position) room_first_ts[p] = e.ts;
        room_prev_valid[p] = 1'b1;
-@@ -1686,8 +1765,8 @@
+@@ -1704,8 +1783,8 @@
      if (final_check && mark_total[p] != rec_dropped) begin
        error($sformatf("probe %0d MARK records add up to %0d, REC_DROPPED %0d", p, mark_total[p], rec_dropped));
      end
@@ -234,7 +234,7 @@
    endtask
  
    // After a freeze, records that reached the packer before trig_freeze are written or dropped, and those still
-@@ -3226,6 +3305,8 @@
+@@ -3380,6 +3459,8 @@
        last_odd_zero[p] = 1'b0;
        granted[p] = 0;
        loss[p] = 0;
