@@ -19,10 +19,9 @@ include $(CURDIR)/eco/b0/b0.mk
 PROBE_RTL := $(if $(filter b0,$(REV)),$(B0_SRC)/rtl,$(CURDIR)/rtl)
 PROBE_SOURCES := $(if $(filter b0,$(REV)),b0-src)
 
-# b0's global route repairs setup again after the hold repair, then hold at 10 ps with a bound of its own
-# (b0_global_route.tcl). In run b3 the flow's setup repair and its legalization left b0 at -21.3 ps of hold
-# (TNS -2,639 ps, where a0's p21 had -2.8 and -9.7 ps), and the hold repair stopped at its 3% bound at -1.0 ps.
-PROBE_B0_SETTINGS := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/ntm_probe/b0_global_route.tcl NTM_GRT_HOLD_BUFFER_PERCENT=4
+# b0's hold repairs at global route may take 4% of the cells in buffers (global_route_setup.tcl). In run b3 the hold
+# repair stopped at its 3% bound at -1.0 ps.
+PROBE_B0_SETTINGS := NTM_GRT_HOLD_BUFFER_PERCENT=4
 
 PROBE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/ntm_probe/config.mk \

@@ -51,9 +51,9 @@ the copy, runs the flow's first floorplan step on it (netlist clean-up and scan 
 a0's density keep-outs only the 3 um bands along the north and south edges stay, so that the CRC can fill the
 rows beside the tap registers and the packer. a0 must be floorplanned first, in the same build folder.
 
-The later stages are a0's, with the same clock tree, hold and Vt steps. At global route b0 repairs setup once
-more after the hold repair and then hold at 10 ps of margin (``flow/ntm_probe/b0_global_route.tcl``), because
-the flow's own repair left it near 0 ps of hold where a0 had 11.6 ps.
+The later stages are a0's, with the same clock tree, global route repairs, hold and Vt steps. b0's hold repairs
+at global route may take 4% of the cells in buffers, where a0's take 3%, because at 3% they stopped near 0 ps of
+hold in b0.
 
 Sign-off
 ========

@@ -67,10 +67,11 @@ export NTM_CTS_SIDE_SKEW = 10
 # The tree's repair takes NTM_CTS_HOLD_MARGIN of hold margin (post_cts.tcl). At global route the flow repairs setup, and
 # global_route_hold.tcl then repairs hold with 20 ps of margin and at most 3% of the cells in new buffers: the routed p9
 # missed hold by up to 32 ps at FF after the tree had met it with 10 ps, and flat timing at the top reads
-# hold inside a block a few ps worse than the block alone.
+# hold inside a block a few ps worse than the block alone. global_route_setup.tcl then repairs setup again and
+# hold at 10 ps with a bound of its own.
 export HOLD_SLACK_MARGIN = -100
 export NTM_CTS_HOLD_MARGIN = 10
-export POST_GLOBAL_ROUTE_TCL = $(NTM_COMMON)/global_route_hold.tcl
+export POST_GLOBAL_ROUTE_TCL = $(NTM_FLOW)/global_route_setup.tcl
 export NTM_GRT_HOLD_MARGIN = 20
 export NTM_GRT_HOLD_BUFFER_PERCENT = 3
 # Repair keeps 20% below the slew limit and 10% below the capacitance limit: 155 pins of the routed p9
