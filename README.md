@@ -74,7 +74,7 @@ check (3 scan enable pins of u_arbiter at 320.4 ps, s37), the b0 top's sign-off 
 its own clock ECO, not yet run), make signoff from a clean checkout and the release, each in signoff/pending.
 Neither top is signed off.
 
-- RTL. The RTL was frozen at 0524d00. Two changes came since, each asked for by a report. A review of the AHB-Lite
+- RTL. The RTL was frozen at 0524d00. Three changes came since, each asked for by a report. A review of the AHB-Lite
   reset (design review DR-18, 59dd58c): the slave drives HREADYOUT high with OKAY in reset, keeps an address phase
   taken in the last edges of its reset (DR-13) and serves it, or refuses it with ERROR if the slave is still in
   reset three edges later, and after the reset an access waits in its data phase until the crossing is ready.
@@ -93,6 +93,9 @@ Neither top is signed off.
   Since then one attribute: synthesis had merged the top's own reset register into u_stage_6's reset register,
   which loads the same input (run t25) and stands above u_probe_6; the keep attribute on it (addfa32) keeps it
   in the top region. Its logic and the bench's results are unchanged.
+  The third (c9d3246) is in the histogram: a response whose binning is decided in the pulse cycle of a clear is
+  unbinned, as the specification's "Histogram" states. The bench's hist_clear_binning check (34 offsets around a
+  CTRL write that starts counting and clears) fails on the RTL before it, in a0 and b0.
 - Probes. The build machine has been replaced three times since the probes were first signed off, and each time both
   probes were built again from a clean checkout at fixed thread counts with the same figures: p22 and b6 (signed
   off in s24 and s25, and again at 3bf95a1 in s26 and s27), and p23 and b7 from 4dd9f8c, with s28 giving SIGNOFF
@@ -182,6 +185,13 @@ Neither top is signed off.
   exactly as a count crosses 65,536 (ntm_flit_counter.sv line 149) and the reset count of the arbiter's drain_valid
   check (ntm_trace_arbiter.sv line 250).
 - The probe's own port budgets are the project's derivation from the top's, not the specification's.
+- HIST_READS and HIST_WRITES return the words as they stood before a histogram clear for the three cycles after
+  the clear ends (cycles p + 129 to p + 131 after the pulse cycle p), because the read word is taken again only by
+  the next soft read. STATUS.hist_busy has fallen by then. This was seen in a stand-alone simulation of the probe
+  outside the repository. By reasoning only, a read through the AHB-Lite slave after a poll of STATUS comes later
+  than that, since each access crosses into noc_clk, but at the probe's configuration bus it can come within them.
+- hist_clear_binning sweeps probe 0, window 0 and a read only, and its offsets count from the fabric_clk edge
+  that takes the write data, which is where this slave starts the crossing.
 - An AHB access in progress when a fabric reset reaches the slave ends with OKAY in the first reset cycle, whether
   or not the crossing performs it, because the slave no longer knows its outcome.
 
