@@ -156,7 +156,7 @@ module histogram_stats_tb;
     bit binned;
     edge_number++;
     closing = result_valid & result_tracked & result_last;
-    binned = rst_n & closing & result_match & count_enable & ~model_busy;
+    binned = rst_n & closing & result_match & count_enable & ~model_busy & ~clear_start;
 
     // Updates that land on this edge, then a clear running in the cycle
     // before it, which wins over them
@@ -346,7 +346,7 @@ module histogram_stats_tb;
     count_enable = enable;
   endtask
 
-  // The result in the cycle of clear_start is binned when counting was on
+  // The result in the cycle of clear_start is unbinned, whatever count_enable says
   task automatic start_clear(bit enable_after);
     drive(KIND_BINNED, $urandom_range(0, WINDOWS - 1), random_latency());
     clear_start = 1'b1;

@@ -41,7 +41,7 @@ these commits and runs:
 | mutants | 26 of 30, 14 of 20 | top: 30 of 30, 20 of 20; probe: 29 of 30, 19 of 20 (survivors listed below) | t17 and s22 sign-off |
 | coverage | 90% of lines and branches | 100% of lines (1,026) and 99.461% of branches (369 of 371), with four points listed as left out | t17 sign-off |
 | trigger to freeze | 8 noc_clk cycles | last RAM write in T8 at the latest, 72 freezes | `make freeze-ram` |
-| window statistics | exact against a cycle model | 15,470 binned results, carries, saturation, wraps and clears | `make histogram-stats` |
+| window statistics | exact against a cycle model | 15,469 binned results, carries, saturation, wraps and clears | `make histogram-stats` |
 | probe size | about 24,000 cells | a0 27,943 cells, b0 29,464, at WINDOWS 2, flat | p21; b5 synthesis |
 | probe outline (frozen) | die_area_um2 at most 16,923 | die 177.552 x 95.31 um (16,922 um2), core 177.552 x 94.77 um, in both revisions | p11, kept since; b5 |
 | probe timing after CTS, SS, OCV, scan | within 5% of 937.5 ps (-47 ps) | setup +0.4 ps, hold +9.2 ps (4,014 hold buffers) | p21 |
