@@ -28,7 +28,7 @@ PROBE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(PROBE_WORK) NTM_BUILD=$(PROBE_WORK) NUM_CORES=$(PROBE_CORES) FLOW_VARIANT=$(PROBE_VARIANT) NTM_REVISION=$(REV) \
 	NTM_RTL=$(PROBE_RTL) DONT_USE_CELLS='$(PROBE_DONT_USE)' $(if $(filter b0,$(REV)),$(PROBE_B0_SETTINGS))
 
-.PHONY: probe-synth probe-floorplan probe-place probe-cts probe-route probe-eco probe-eco-vt probe-final probe-abstract probe-views probe-place-ci \
+.PHONY: probe-synth probe-floorplan probe-place probe-cts probe-route probe-eco probe-eco-vt probe-eco-setup probe-final probe-abstract probe-views probe-place-ci \
 	probe-floorplan-check probe-early
 
 probe-synth: $(PROBE_SOURCES)
@@ -111,9 +111,26 @@ probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 		touch $(PROBE_RESULTS)/5_route_eco_vt.done; fi
 	grep -E "^(Vt ECO|worst slack|tns)" $(PROBE_LOGS)/5_5_eco_vt.log
 
+# Setup misses that the Vt swaps leave are repaired by sizing and buffering on the routed database, with hold
+# repaired after it; only the nets of new and resized cells are routed again (flow/ntm_probe/eco_setup.tcl). A new
+# Vt ECO (newer than the saved copy) is saved and repaired; otherwise the repaired database stands.
+PROBE_ECO_HOLD_MARGIN_SETUP ?= 10
+probe-eco-setup: probe-eco-vt
+	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_setup.odb ] || [ 5_route_eco_vt.done -nt 5_route_pre_setup.odb ]; then \
+		cp 5_route.odb 5_route_pre_setup.odb && rm -f 6_* 5_route_eco_setup.done; fi
+	if [ ! -f $(PROBE_RESULTS)/5_route_eco_setup.done ]; then \
+		NTM_EXTRACT_ODB=$(PROBE_RESULTS)/5_route_pre_setup.odb NTM_EXTRACT_SPEF=$(PROBE_RESULTS)/5_route_pre_setup.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
+		> $(PROBE_LOGS)/5_6_extract.log 2>&1 || { tail -n 20 $(PROBE_LOGS)/5_6_extract.log; exit 1; }; \
+		$(PROBE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_probe/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_eco_setup \
+			NTM_ECO_SPEF=$(PROBE_RESULTS)/5_route_pre_setup.spef NTM_ECO_SETUP_MARGIN=$(PROBE_ECO_SETUP_MARGIN) \
+			NTM_ECO_HOLD_MARGIN=$(PROBE_ECO_HOLD_MARGIN_SETUP) NTM_ECO_ROUTE_ITERATIONS=12 && \
+		touch $(PROBE_RESULTS)/5_route_eco_setup.done; fi
+	grep -E "FLW-091[89]" $(PROBE_LOGS)/5_6_eco_setup.log
+
 # The hold ECO runs only when asked for (PROBE_ECO=1): global route repairs hold with margin.
 PROBE_ECO ?= 0
-probe-final: probe-eco-vt
+probe-final: probe-eco-setup
 	$(PROBE_ORFS) finish
 
 probe-abstract: probe-final

@@ -1,0 +1,83 @@
+# SETUP ECO ON THE ROUTED PROBE
+# Paths left under the margin by the Vt ECO, whose cells are already SLVT, are repaired by sizing and buffering on
+# extracted parasitics. In run p26 the histogram's statistics compare of window 0 reached its maximum registers
+# through two nets that legalization had stretched (38 and 57 ps of wire), with the launching register 76 ps later
+# on its tree than the capturing one. Existing cells are locked, so only new and resized cells move, and only
+# their nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_pre_setup.odb 5_route.sdc
+source $::env(NTM_ROOT)/flow/ntm_top/eco_route.tcl
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Extracted in a session of its own (flow/common/extract.tcl) and read for each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(NTM_ECO_SPEF)
+}
+proc report_eco {label} {
+  utl::info FLW 918 [format "%s: setup %.1f ps (total %.1f ps), hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_eco "Routed"
+
+# ECO SCOPE
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+set existing {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend existing $inst
+  }
+}
+foreach inst $existing {
+  $inst setPlacementStatus LOCKED
+}
+global_route -start_incremental
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $::env(NTM_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+report_eco "Setup repaired"
+repair_timing -hold -hold_margin $::env(NTM_ECO_HOLD_MARGIN) -skip_buffer_removal -max_buffer_percent 1 -verbose
+report_eco "Hold repaired"
+
+# PLACEMENT
+# A change of threshold voltage alone keeps the cell's footprint and pins, so its cell stays and its wires stand
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
+set resized {}
+foreach inst $existing {
+  set master [[$inst getMaster] getName]
+  set old [dict get $before [$inst getName]]
+  if {$master ne $old && [footprint $master] ne [footprint $old]} {
+    $inst setPlacementStatus PLACED
+    lappend resized $inst
+  }
+}
+detailed_placement -max_displacement 30
+foreach inst $existing {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set new [expr {![dict exists $before [$inst getName]]}]
+  incr added $new
+  set changed [expr {$new || $inst in $resized}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ($changed || [$net getWire] eq "NULL")} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+eco_unroute $touched
+utl::info FLW 919 "Setup ECO: $added cells added, [llength $resized] resized, [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion
+eco_route_and_write 5_route_eco_setup_drc.rpt
