@@ -91,20 +91,24 @@ top-eco-lanes: top-eco
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_lanes.tcl RUN_LOG_NAME_STEM=5_5_eco_lanes_$$round \
 			NTM_LANES_ROUND=$$round NTM_LANES_SPEF=$(TOP_RESULTS)/$$start.spef || exit 1; \
 		if [ $$round = 1 ]; then cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_lanes_1.odb; fi; \
+		cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_lanes.odb; \
 		touch $(TOP_RESULTS)/5_route_lanes_$$round.done; \
 	done
 
-# The drivers of lane nets whose load is still over NTM_LANE_VT_SLEW ps take their super-low-threshold twins, same
-# footprint, no route (eco_lane_vt.tcl), on the database the lane rounds left, with its own extraction.
+# The drivers of lane nets whose load is still over NTM_LANE_VT_SLEW ps, and lane cells on paths under
+# NTM_LANE_VT_SETUP ps of setup, take their super-low-threshold twins, same footprint, no route; a lane still over
+# the limit then gets a stronger driver and its nets are routed again (eco_lane_vt.tcl). The step starts from the
+# database the lane rounds left (5_route_lanes.odb), with its own extraction.
 top-eco-lane-vt: top-eco-lanes
 	if [ ! -f $(TOP_RESULTS)/5_route_lane_vt.done ]; then \
+		cp $(TOP_RESULTS)/5_route_lanes.odb $(TOP_RESULTS)/5_route.odb && \
 		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_lanes.spef \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
 		> $(TOP_LOGS)/5_6_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_6_extract.log; exit 1; }; \
 		rm -f $(TOP_RESULTS)/6_*; \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_lane_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_lane_vt \
 			NTM_LANE_VT_SPEF=$(TOP_RESULTS)/5_route_lanes.spef && touch $(TOP_RESULTS)/5_route_lane_vt.done; fi
-	grep -E "FLW-09(37|40)" $(TOP_LOGS)/5_6_eco_lane_vt.log
+	grep -E "FLW-09(37|40|97|98)" $(TOP_LOGS)/5_6_eco_lane_vt.log
 
 # The GDS merges the routed probe's own. Without it the top stops at 6_final.odb.
 TOP_PROBE_GDS ?= $(TOP_PROBE_VIEWS)/6_final.gds

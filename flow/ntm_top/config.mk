@@ -188,6 +188,8 @@ export NTM_LANE_NDR_SLEW ?= 290
 # twins after the lane rounds (eco_lane_vt.tcl): t30's worst lane load read 320.0 ps at SS, and the swap took 5.2 ps
 # off each of its three worst
 export NTM_LANE_VT_SLEW ?= 300
+# Lane cells on paths under this setup slack (ps, SS) take their super-low-threshold twins in the same step
+export NTM_LANE_VT_SETUP ?= 10
 # The top's global route step is its own (global_route.tcl, run by make top-grt), with its own setup and hold
 # repair and no repair_design: in run t7 the flow's repair_design stopped advancing after 11,000 of 23,232 nets,
 # and the flow's incremental routes after its repairs stop at any overflow. Sign-off judges slew and capacitance.
