@@ -111,10 +111,10 @@ probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 		touch $(PROBE_RESULTS)/5_route_eco_vt.done; fi
 	grep -E "^(Vt ECO|worst slack|tns)" $(PROBE_LOGS)/5_5_eco_vt.log
 
-# Setup misses that the Vt swaps leave are repaired by sizing and buffering on the routed database, with hold
-# repaired after it; only the nets of new and resized cells are routed again (flow/ntm_probe/eco_setup.tcl). A new
+# Setup misses that the Vt swaps leave are repaired by sizing and buffering on the routed database, and hold misses
+# after it; only the nets of new and resized cells are routed again (flow/ntm_probe/eco_setup.tcl). A new
 # Vt ECO (newer than the saved copy) is saved and repaired; otherwise the repaired database stands.
-PROBE_ECO_HOLD_MARGIN_SETUP ?= 10
+PROBE_ECO_HOLD_MARGIN_SETUP ?= 0
 probe-eco-setup: probe-eco-vt
 	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_setup.odb ] || [ 5_route_eco_vt.done -nt 5_route_pre_setup.odb ]; then \
 		cp 5_route.odb 5_route_pre_setup.odb && rm -f 6_* 5_route_eco_setup.done; fi

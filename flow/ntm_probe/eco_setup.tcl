@@ -1,6 +1,6 @@
 # SETUP ECO ON THE ROUTED PROBE
 # Paths left under the margin by the Vt ECO, whose cells are already SLVT, are repaired by sizing and buffering on
-# extracted parasitics. In run p26 the histogram's statistics compare of window 0 reached its maximum registers
+# extracted parasitics. In run p25 the histogram's statistics compare of window 0 reached its maximum registers
 # through two nets that legalization had stretched (38 and 57 ps of wire), with the launching register 76 ps later
 # on its tree than the capturing one. Existing cells are locked, so only new and resized cells move, and only
 # their nets are routed again.
@@ -40,6 +40,8 @@ global_route -start_incremental
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $::env(NTM_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 report_eco "Setup repaired"
+# Hold is repaired only where it misses: in run p26 a margin of 10 ps took 41 buffers into the routed probe, whose
+# detailed route stood at 484 violations after its fifth pass, where hold read +5.1 ps before them.
 repair_timing -hold -hold_margin $::env(NTM_ECO_HOLD_MARGIN) -skip_buffer_removal -max_buffer_percent 1 -verbose
 report_eco "Hold repaired"
 
@@ -77,7 +79,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-eco_unroute $touched
 utl::info FLW 919 "Setup ECO: $added cells added, [llength $resized] resized, [dict size $touched] nets routed again"
-global_route -end_incremental -allow_congestion
-eco_route_and_write 5_route_eco_setup_drc.rpt
+if {$added == 0 && [llength $resized] == 0} {
+  # Threshold swaps alone: every wire stands
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+  eco_unroute $touched
+  global_route -end_incremental -allow_congestion
+  eco_route_and_write 5_route_eco_setup_drc.rpt
+}

@@ -201,9 +201,12 @@ Neither top is signed off.
     make bench          lock, design and bench at both levels (signoff)
     make mutants        mutants of the top-level bench
     make probe-cts      ntm_probe through CTS (REV=a0 or b0); probe-place, probe-route and so on per stage
-    make probe-eco-vt   Vt swap ECO on the routed probe for setup, before probe-final's last stage
+    make probe-eco-vt   Vt swap ECO on the routed probe for setup
+    make probe-eco-setup  sizing and buffering ECO on the routed probe for setup, then hold, before
+                        probe-final's last stage
     make probe-eco      clock pin moves and hold repair on the routed probe (PROBE_ECO=1 puts it before
-                        probe-final); its detailed route does not run through yet (run p19e)
+                        the Vt ECO); off by default, last run at 3d77774 (run p19e), whose detailed route
+                        did not run through
     make histogram-stats  the window statistics of ntm_histogram against a cycle model
     make probe-views    the probe's LEF and Liberty, one corner a session, for the top
     make b0-src         the b0 sources: the patches of eco/b0 applied to a copy
@@ -213,7 +216,8 @@ Neither top is signed off.
     make top-place      ntm_top through placement, with the probe's views; top-cts, top-grt, top-route,
                         top-eco (clock balance, slew, setup and hold on the routed top), top-eco-lanes (lanes
                         off M6 routed again on M6, pads on the probes' scan inputs; TOP_LANE_ROUNDS="1 2" adds
-                        the spaced round of t29), top-eco-lane-vt (lane drivers to SLVT) and top-final per stage
+                        the spaced round, off by default, last run at aa3c594 in run t29), top-eco-lane-vt (lane
+                        cells to SLVT for slew and setup, stronger drivers) and top-final per stage
     make top-congestion the congestion map of the top's global route
     make checks         the project's own checks for both revisions (scripts/checks.mk)
     make handoff        GDS, netlist, LEF, Liberty, SPEF and SDC of both levels for chip integration (REV=a0 or b0)
