@@ -79,15 +79,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 919 "Setup ECO: $added cells added, [llength $resized] resized, [dict size $touched] nets routed again"
 if {$added == 0 && [llength $resized] == 0} {
   # Threshold swaps alone: every wire stands
+  utl::info FLW 919 "Setup ECO: threshold swaps only, no net routed again"
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 } else {
+  utl::info FLW 919 "Setup ECO: $added cells added, [llength $resized] resized, [dict size $touched] nets routed again"
   eco_unroute $touched
   global_route -end_incremental -allow_congestion
   eco_route_and_write 5_route_eco_setup_drc.rpt
