@@ -66,6 +66,8 @@ foreach inst $existing {
 check_placement -verbose
 
 # REROUTE
+# A threshold swap needs no new wire, but the incremental global route takes the wires off every net the repair
+# touched: written without a route, p26 left 7 nets open at sign-off (s38). They are routed again.
 set touched [dict create]
 set added 0
 foreach inst [$block getInsts] {
@@ -79,17 +81,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$added == 0 && [llength $resized] == 0} {
-  # Threshold swaps alone: every wire stands
-  utl::info FLW 919 "Setup ECO: threshold swaps only, no net routed again"
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-} else {
-  utl::info FLW 919 "Setup ECO: $added cells added, [llength $resized] resized, [dict size $touched] nets routed again"
-  eco_unroute $touched
-  global_route -end_incremental -allow_congestion
-  eco_route_and_write 5_route_eco_setup_drc.rpt
-}
+utl::info FLW 919 "Setup ECO: $added cells added, [llength $resized] resized, [dict size $touched] nets routed again"
+eco_unroute $touched
+global_route -end_incremental -allow_congestion
+eco_route_and_write 5_route_eco_setup_drc.rpt
