@@ -94,6 +94,7 @@ probe-eco: probe-route
 # Setup misses left after routing take faster Vt flavours on the routed database (flow/common/eco_vt.tcl). A new
 # detailed route (newer than the saved copy) is saved and swapped; otherwise the swapped database stands.
 PROBE_ECO_SETUP_MARGIN ?= 10
+PROBE_ECO_HOLD_MARGIN_VT ?= 10
 PROBE_ECO_MACRO_LIBS := $(foreach m,fakeram_256x128 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_vt.odb ] || [ 5_2_route.odb -nt 5_route_pre_vt.odb ]; then \
@@ -104,7 +105,7 @@ probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 		> $(PROBE_LOGS)/5_5_extract.log 2>&1 || { tail -n 20 $(PROBE_LOGS)/5_5_extract.log; exit 1; }; \
 		NTM_ECO_SPEF=$(PROBE_RESULTS)/5_route_pre_vt.spef NTM_ECO_RESULTS=$(PROBE_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NTM_ECO_STAGE=5_route_pre_vt \
 		NTM_ECO_SDC=$(PROBE_RESULTS)/5_route.sdc NTM_ECO_OUT=5_route NTM_ECO_SETUP_MARGIN=$(PROBE_ECO_SETUP_MARGIN) \
-		NTM_ECO_MACRO_LIBS='$(PROBE_ECO_MACRO_LIBS)' \
+		NTM_ECO_MACRO_LIBS='$(PROBE_ECO_MACRO_LIBS)' NTM_ECO_HOLD_MARGIN_VT=$(PROBE_ECO_HOLD_MARGIN_VT) \
 		NTM_ECO_DONT_USE='$(PROBE_DONT_USE)' \
 		openroad -exit -no_init -no_splash -threads $(PROBE_CORES) flow/common/eco_vt.tcl \
 		> $(PROBE_LOGS)/5_5_eco_vt.log 2>&1 || { tail -n 20 $(PROBE_LOGS)/5_5_eco_vt.log; exit 1; }; \

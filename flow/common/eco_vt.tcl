@@ -117,6 +117,55 @@ while {$round < 20} {
   set previous_tns $tns
 }
 
+# HOLD
+# Sign-off reads hold at the probe's inputs several ps worse than this session: s38 on p26 missed by 2.6 ps at
+# u_tap.req_valid_q, where the flow had read +5.1 ps. Each round takes the worst hold path to every endpoint under
+# NTM_ECO_HOLD_MARGIN_VT and gives the first data cell on it that has setup to spare the next slower flavour
+# (SLVT to LVT, LVT to RVT). A swap that takes setup through the cell under the setup margin is undone.
+proc slower_flavour {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> cell flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R} $flavour]
+  set lib_cells [get_lib_cells -quiet */${cell}_ASAP7_75t_$next]
+  if {[llength $lib_cells] == 0 || [get_property [lindex $lib_cells 0] dont_use]} {
+    return ""
+  }
+  return [lindex $lib_cells 0]
+}
+
+set hold_margin $::env(NTM_ECO_HOLD_MARGIN_VT)
+set hold_round 0
+while {$hold_round < 10} {
+  incr hold_round
+  set changed 0
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [data_drivers $path] {
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {[string match {SDF*} $master] || [string match {ICG*} $master]} {
+        continue
+      }
+      set slower [slower_flavour $master]
+      if {$slower eq "" || [get_property $pin slack_max] < $margin + 20} {
+        continue
+      }
+      replace_cell $inst $slower
+      if {[get_property $pin slack_max] < $margin} {
+        replace_cell $inst [get_lib_cells */$master]
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  puts "Vt ECO hold round $hold_round: $changed swaps, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  if {$changed == 0} {
+    break
+  }
+}
+
 # CHECK
 # Every changed cell must keep its drive and function and change only its flavour
 set swapped 0
