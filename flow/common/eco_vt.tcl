@@ -139,8 +139,12 @@ set hold_round 0
 while {$hold_round < 10} {
   incr hold_round
   set changed 0
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
-    foreach pin [data_drivers $path] {
+  # Paths are read whole before any swap, since a swap leaves the timer's paths stale
+  set candidates [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+    -endpoint_path_count 1] { lmap pin [data_drivers $path] { get_full_name $pin } }]
+  foreach names $candidates {
+    foreach name $names {
+      set pin [get_pins $name]
       set inst [get_cells -of_objects $pin]
       set master [get_property $inst ref_name]
       if {[string match {SDF*} $master] || [string match {ICG*} $master]} {
@@ -152,7 +156,7 @@ while {$hold_round < 10} {
       }
       replace_cell $inst $slower
       if {[get_property $pin slack_max] < $margin} {
-        replace_cell $inst [get_lib_cells */$master]
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
         continue
       }
       incr changed
