@@ -56,13 +56,15 @@ foreach inst [$block getInsts] {
 # faster flavour (RVT to LVT, LVT to SLVT) until no endpoint is left or a round gains nothing. The
 # resizer's own Vt move crashed here: its incremental mode calls the global router's database callback,
 # which has no routing data in this session (signal 11 in grt::GlobalRouter::addDirtyNet, run p14).
+# Scan flops are dont_use only to keep synthesis from mapping to them, so they may change flavour too (p26:
+# u_counter.totals[320] launched the last path under the margin).
 proc faster_flavour {master} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell flavour]} {
     return ""
   }
   set next [dict get {R L L SL} $flavour]
   set lib_cells [get_lib_cells -quiet */${cell}_ASAP7_75t_$next]
-  if {[llength $lib_cells] == 0 || [get_property [lindex $lib_cells 0] dont_use]} {
+  if {[llength $lib_cells] == 0 || ([get_property [lindex $lib_cells 0] dont_use] && ![string match SDF* $cell])} {
     return ""
   }
   return [lindex $lib_cells 0]
@@ -98,7 +100,7 @@ while {$round < 20} {
     foreach pin [data_drivers $path] {
       set inst [get_cells -of_objects $pin]
       set master [get_property $inst ref_name]
-      if {[string match {SDF*} $master] || [string match {ICG*} $master]} {
+      if {[string match {ICG*} $master]} {
         continue
       }
       set faster [faster_flavour $master]

@@ -20,6 +20,10 @@ proc report_eco {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 report_eco "Routed"
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::env(NTM_ECO_SETUP_MARGIN)} {
+  utl::info FLW 919 "Setup ECO: setup clears the margin of $::env(NTM_ECO_SETUP_MARGIN) ps, the routed database stands"
+  exit
+}
 
 # ECO SCOPE
 set block [ord::get_db_block]
