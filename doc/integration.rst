@@ -94,45 +94,38 @@ delay, so that the budgets hold on the chip as they do in sign-off.
    :header-rows: 1
 
    * - corner
-     - noc_clk insertion delay (specification, run t17)
-     - of which the spine to the probes' pins
-     - probes' pins after routing (t17)
-     - probe's registers from its pin (p21)
-     - fabric_clk registers (t16)
+     - noc_clk insertion delay
+     - of which the spine to the probes' pins, a0 / b0
+     - probe's registers from its pin, a0 / b0 (late mean)
+     - fabric_clk insertion delay
    * - SS
-     - 614 ps
-     - 310 ps
-     - 302.7 to 320.6 ps
-     - 277.7 ps
-     - 134.6 ps
+     - 573.0 ps
+     - 347.8 / 338.0 ps
+     - 259.0 / 249.9 ps
+     - 141.6 ps
    * - TT
-     - 496 ps
-     - 256 ps
-     - 251.1 to 263.7 ps
-     - 207.3 ps
-     - 99.4 ps
+     - 462.0 ps
+     - 282.5 / 275.9 ps
+     - 204.2 / 194.9 ps
+     - 103.3 ps
    * - FF
-     - 434 ps
-     - 229 ps
-     - 223.8 to 233.8 ps
-     - 168.4 ps
-     - 81.1 ps
+     - 403.5 ps
+     - 247.8 / 243.0 ps
+     - 172.8 / 163.7 ps
+     - 83.4 ps
 
-The insertion delay is the mean arrival of noc_clk at the top's registers in the routed top of run t17, with its
-own extracted parasitics and p21's routed probe views, midway between early and late. It replaced the estimates
-of run t2 (545, 410 and 338 ps), which lay 157 to 174 ps before the routed top. The hand-off SDC resolves every
-noc_clk budget against it (at the probe, less the spine), and every fabric_clk budget against t16's routed
-arrival, since the specification states none for fabric_clk. Its header says which. The top is being closed,
-so its arrival can still move by some tens of ps. Flat timing of t17 with p21's netlist puts every noc_clk
-register pin of the strip between 530.6 and 672.9 ps at SS (late, with OCV) and between 364.1 and 482.5 ps at
-FF, a skew of 142.3 and 118.3 ps against the target of 100 ps.
+The insertion delays are the specification's ("Levels, clocks and modes"): the mean arrival at the top's own
+registers of the routed tops of runs t32 (a0) and t33 (b0), with their own extracted parasitics and the routed
+probe views, midway between early and late. Both revisions give the same figures within 0.1 ps. The hand-off SDC
+resolves every budget against them (at the probe, less its revision's spine), and its header says so. The top's
+noc_clk port registers lie within 29.2 ps of the mean at SS and the fabric_clk port registers within 3.6 ps.
 
 Port budgets
 ============
 
 Each budget is the time outside the strip. In the hand-off SDC an input delay is the budget plus the arrival
-above, and an output delay is the budget less it (at SS the tap inputs read 989 ps and the trace outputs
--194 ps).
+above, and an output delay is the budget less it (at SS the tap inputs read 948 ps and the trace outputs
+-153 ps).
 
 .. list-table::
    :header-rows: 1

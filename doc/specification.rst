@@ -55,27 +55,37 @@ scan_in is not sampled and scan_out must not be, and their setup there is not ti
 hold, with 5% OCV early and late. The SRAM views are typical only, so they carry 10%.
 
 Port budgets count from the mean arrival of each clock at the registers behind the ports, as sign-off measures
-them. That arrival is the strip's noc_clk insertion delay, and chip integration must balance the NoC's own port
-registers to it, so that the budgets hold on the chip and not only in sign-off. The figures below are the mean
-register arrival of the routed top of run t17, with its own extracted parasitics and p21's routed probe views,
-midway between early and late. They replace the estimates of run t2 (545, 410 and 338 ps), which lay 157 to 174
-ps before the routed top of run t16. Port registers at every level must lie within 30 ps of the mean.
+them. That arrival is the strip's insertion delay, and chip integration must balance the NoC's own port registers
+to the noc_clk figure, so that the budgets hold on the chip and not only in sign-off. The figures below are the
+mean arrival at the top's own registers of the routed tops of runs t32 (a0)
+and t33 (b0), with their own extracted parasitics and the routed probe views, midway between early and late. The
+two revisions agree within 0.1 ps. The spine columns give the mean arrival at the probes' noc_clk pins, which
+differs between the revisions because each top is balanced to its own probe. Port registers at every level must
+lie within 30 ps of the mean.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - noc_clk insertion delay
-     - of which the spine to the probes' noc_clk pins
+     - of which the spine, a0
+     - of which the spine, b0
+     - fabric_clk insertion delay
    * - SS
-     - 614 ps
-     - 310 ps
+     - 573.0 ps
+     - 347.8 ps
+     - 338.0 ps
+     - 141.6 ps
    * - TT
-     - 496 ps
-     - 256 ps
+     - 462.0 ps
+     - 282.5 ps
+     - 275.9 ps
+     - 103.3 ps
    * - FF
-     - 434 ps
-     - 229 ps
+     - 403.5 ps
+     - 247.8 ps
+     - 243.0 ps
+     - 83.4 ps
 
 With the budgets counted from the clock pin instead, the trace outputs would keep under 90 ps for the tree and
 the tap inputs would need about 400 ps of hold delay each.
@@ -1043,8 +1053,7 @@ ps of it. The top's other registers therefore stand where that mean falls on the
 and late registers, and at least 15 ps after the probes' registers. The 744 stage registers count in that mean and
 in the 100 ps skew across the hierarchy. Each probe's stage registers take noc_clk from a root of their own in the
 spine row above that probe, fed from the spine's net at the probe's clock pin, and the tree step delays each root to
-the top's other registers, as it does for the top's class roots. The insertion delay stated under "Levels, clocks and modes" was measured without them, and the
-next routed top measures it again. The frozen state of the cross-triggers is reached from both sides and stays with
+the top's other registers, as it does for the top's class roots. The insertion delay stated under "Levels, clocks and modes" includes them. The frozen state of the cross-triggers is reached from both sides and stays with
 them. Each top scan chain takes its late flops first and its early flops last, so that every step between classes
 goes to an earlier clock.
 

@@ -204,7 +204,7 @@ probe-handoff: | $(PROBE_RESULTS)/6_final.gds
 
 # Each SDC is read on the routed netlist with its corner's SPEF, and its timing report goes with it
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		tclsh constraints/handoff/write_sdc.tcl ntm_probe $$mode $$corner $(PROBE_HANDOFF)/ntm_probe_$${mode}_$$corner.sdc || exit 1; \
+		tclsh constraints/handoff/write_sdc.tcl ntm_probe $$mode $$corner $(PROBE_HANDOFF)/ntm_probe_$${mode}_$$corner.sdc $(REV) || exit 1; \
 		HANDOFF_DESIGN=ntm_probe HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		HANDOFF_MACRO_LIBS='$(PROBE_MACRO_LIBS)' HANDOFF_NETLIST=$(PROBE_HANDOFF)/ntm_probe.v \
 		HANDOFF_SPEF=$(PROBE_HANDOFF)/ntm_probe_$$corner.spef HANDOFF_SDC=$(PROBE_HANDOFF)/ntm_probe_$${mode}_$$corner.sdc \

@@ -223,7 +223,7 @@ top-handoff: | $(TOP_RESULTS)/6_final.gds
 
 # Each SDC is read on the routed netlist with its corner's SPEF and probe view, and its timing report goes with it
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		tclsh constraints/handoff/write_sdc.tcl ntm_top $$mode $$corner $(TOP_HANDOFF)/ntm_top_$${mode}_$$corner.sdc || exit 1; \
+		tclsh constraints/handoff/write_sdc.tcl ntm_top $$mode $$corner $(TOP_HANDOFF)/ntm_top_$${mode}_$$corner.sdc $(REV) || exit 1; \
 		HANDOFF_DESIGN=ntm_top HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		HANDOFF_MACRO_LIBS="$(subst CORNER,$$corner,$(TOP_HANDOFF_PROBE_LIBS))" HANDOFF_NETLIST=$(TOP_HANDOFF)/ntm_top.v \
 		HANDOFF_SPEF=$(TOP_HANDOFF)/ntm_top_$$corner.spef HANDOFF_SDC=$(TOP_HANDOFF)/ntm_top_$${mode}_$$corner.sdc \

@@ -1,27 +1,26 @@
-lassign $argv level mode corner output
-if {[llength $argv] != 4 || $level ni {ntm_probe ntm_top} || $mode ni {func shift}
-    || $corner ni {slow typical fast}} {
-  puts stderr "usage: tclsh write_sdc.tcl ntm_probe|ntm_top func|shift slow|typical|fast OUTPUT"
+lassign $argv level mode corner output revision
+if {[llength $argv] != 5 || $level ni {ntm_probe ntm_top} || $mode ni {func shift}
+    || $corner ni {slow typical fast} || $revision ni {a0 b0}} {
+  puts stderr "usage: tclsh write_sdc.tcl ntm_probe|ntm_top func|shift slow|typical|fast OUTPUT a0|b0"
   exit 1
 }
 
 # REGISTER ARRIVAL
-# noc_clk is the specification's insertion delay (Levels, clocks and modes). The probe's registers see it
-# less the spine, which ends at the probe's noc_clk pin. The specification states no fabric_clk arrival, so
-# fabric_clk takes the mean register arrival of the routed top of run t16.
-set noc_insertion {slow 614 typical 496 fast 434}
-set noc_spine {slow 310 typical 256 fast 229}
-set fabric_insertion {slow 134.6 typical 99.4 fast 81.1}
+# Both clocks take the specification's insertion delay (Levels, clocks and modes). The probe's registers see
+# noc_clk's less the spine of its revision, which ends at the probe's noc_clk pin.
+set noc_insertion {slow 573.0 typical 462.0 fast 403.5}
+set noc_spine {a0 {slow 347.8 typical 282.5 fast 247.8} b0 {slow 338.0 typical 275.9 fast 243.0}}
+set fabric_insertion {slow 141.6 typical 103.3 fast 83.4}
 
 set arrival(noc_clk) [dict get $noc_insertion $corner]
 set basis(noc_clk) "the strip's noc_clk insertion delay (specification, Levels, clocks and modes)"
 if {$level eq "ntm_probe"} {
-  set arrival(noc_clk) [expr {$arrival(noc_clk) - [dict get $noc_spine $corner]}]
-  set basis(noc_clk) "the strip's noc_clk insertion delay less its spine to the probe's pin\
+  set arrival(noc_clk) [expr {$arrival(noc_clk) - [dict get $noc_spine $revision $corner]}]
+  set basis(noc_clk) "the strip's noc_clk insertion delay less its spine to the probe's pin in $revision\
                       (specification, Levels, clocks and modes)"
 }
 set arrival(fabric_clk) [dict get $fabric_insertion $corner]
-set basis(fabric_clk) "the mean fabric_clk register arrival of the routed top of run t16"
+set basis(fabric_clk) "the strip's fabric_clk insertion delay (specification, Levels, clocks and modes)"
 
 set conditions {slow "SS, 0.63 V, 100 C" typical "TT, 0.70 V, 25 C" fast "FF, 0.77 V, 0 C"}
 
