@@ -828,13 +828,6 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0; no drc marker, no LVS short
      - 58 slew pins at SS; [frozen] pins, pin order and outline pass against a0's route; power 410.87 mW; flat hold -11.9 ps at FF
 
-Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
-``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
-(p10, p11 and p12), ``t3_top.rst`` (t3, t4 and t5), ``p13_probe.rst`` (p13 to p16), ``t6_top.rst`` (t6 and t7),
-``p19_probe.rst`` (p17 to p19x), ``t8_top.rst`` (t8 to t11), ``p20_probe.rst`` (p20a, p20b and p21),
-``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
-(t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
-end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26), ``t27_top.rst`` (t27, s34, t28, s35 and t29).
    * - t30
      - 45bc10e: lane repeaters at their heights, head relays; 8 threads, synthesis to global placement copied from t27
      - ntm_top a0
@@ -865,3 +858,42 @@ end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p2
      - 0
      - 0; no drc marker, no LVS short
      - 3 pins at SS over 320 ps (u_arbiter scan enable, 57 loads, 320.4 ps); no lane pin over; power 407.08 mW
+   * - p25
+     - c9d3246 on a new build machine (empty build folder), 6 threads
+     - ntm_probe a0
+     - final, GDS, views
+     - -53.0 (after the Vt ECO)
+     - -739.8
+     - +3.3
+     - 0
+     - 0
+     - 16 endpoints, 14 on the histogram's statistics compare of window 0; global route -87.1 after its hold repair
+   * - b9
+     - 696015a (scan stitch mend) on p25's floorplan, 6 threads
+     - ntm_probe b0
+     - final, GDS, views
+     - +11.0 (after the Vt ECO)
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - first try on c9d3246 stopped in global placement (FLW-0916, two gated flops at a chain's head)
+   * - p26
+     - ff931c5 (setup repaired again after the hold repair at global route) to the Vt ECO, 140f33d for the setup ECO
+     - ntm_probe a0
+     - final, GDS, views
+     - +11.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - -29.0 at global route, -0.9 after the Vt ECO, one threshold swap in the setup ECO; a first setup ECO with 10 ps of hold margin (41 buffers) stopped in its route
+
+Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
+``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
+(p10, p11 and p12), ``t3_top.rst`` (t3, t4 and t5), ``p13_probe.rst`` (p13 to p16), ``t6_top.rst`` (t6 and t7),
+``p19_probe.rst`` (p17 to p19x), ``t8_top.rst`` (t8 to t11), ``p20_probe.rst`` (p20a, p20b and p21),
+``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
+(t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
+end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26), ``t27_top.rst`` (t27, s34, t28, s35 and t29),
+``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33 and s38 to s41).

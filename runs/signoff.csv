@@ -1,32 +1,32 @@
 name,figure,value
 ntm_probe-a0,bench_tap_flits_per_cycle,2
 ntm_probe-a0,bench_trace_flits_per_cycle,1
-ntm_probe-a0,cell_area_um2,5122.86
+ntm_probe-a0,cell_area_um2,5241.73
 ntm_probe-a0,core_area_um2,16826.6
 ntm_probe-a0,die_area_um2,16922.5
 ntm_probe-a0,excepted_endpoints,0
 ntm_probe-a0,exceptions,4
-ntm_probe-a0,hold_slack_ns,0.004365
+ntm_probe-a0,hold_slack_ns,-0.002634
 ntm_probe-a0,period_ns,0.9375
-ntm_probe-a0,power_mw,49.8171
-ntm_probe-a0,setup_slack_ns,0.010602
-ntm_probe-a0,synth_cells,27943
-ntm_probe-a0,timed_endpoints,27306
-ntm_probe-a0,wire_length_um,278094
+ntm_probe-a0,power_mw,49.8962
+ntm_probe-a0,setup_slack_ns,0.011535
+ntm_probe-a0,synth_cells,28149
+ntm_probe-a0,timed_endpoints,27308
+ntm_probe-a0,wire_length_um,275926
 ntm_probe-b0,bench_tap_flits_per_cycle,2
 ntm_probe-b0,bench_trace_flits_per_cycle,1
-ntm_probe-b0,cell_area_um2,5434.65
+ntm_probe-b0,cell_area_um2,5434.18
 ntm_probe-b0,core_area_um2,16826.6
 ntm_probe-b0,die_area_um2,16922.5
 ntm_probe-b0,excepted_endpoints,0
 ntm_probe-b0,exceptions,4
-ntm_probe-b0,hold_slack_ns,0.000484
+ntm_probe-b0,hold_slack_ns,0.003955
 ntm_probe-b0,period_ns,0.9375
-ntm_probe-b0,power_mw,50.295
-ntm_probe-b0,setup_slack_ns,0.011301
-ntm_probe-b0,synth_cells,29464
-ntm_probe-b0,timed_endpoints,27902
-ntm_probe-b0,wire_length_um,287246
+ntm_probe-b0,power_mw,50.3099
+ntm_probe-b0,setup_slack_ns,0.011025
+ntm_probe-b0,synth_cells,29783
+ntm_probe-b0,timed_endpoints,27900
+ntm_probe-b0,wire_length_um,285329
 ntm_top-a0,bench_tap_flits_per_cycle,2
 ntm_top-a0,bench_trace_flits_per_cycle,1
 ntm_top-a0,cell_area_um2,5146.94
