@@ -112,10 +112,12 @@ probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 		touch $(PROBE_RESULTS)/5_route_eco_vt.done; fi
 	grep -E "^(Vt ECO|worst slack|tns)" $(PROBE_LOGS)/5_5_eco_vt.log
 
-# Setup misses that the Vt swaps leave are repaired by sizing and buffering on the routed database, and hold misses
-# after it; only the nets of new and resized cells are routed again (flow/ntm_probe/eco_setup.tcl). A new
+# Loads over PROBE_ECO_SLEW ps get stronger drivers, and setup misses that the Vt swaps leave are repaired by sizing and
+# buffering on the routed database, and hold misses after it; only the nets of new and resized cells are routed again (flow/ntm_probe/eco_setup.tcl). A new
 # Vt ECO (newer than the saved copy) is saved and repaired; otherwise the repaired database stands.
 PROBE_ECO_HOLD_MARGIN_SETUP ?= 0
+# Sign-off's slew limit is 320 ps
+PROBE_ECO_SLEW ?= 300
 probe-eco-setup: probe-eco-vt
 	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_setup.odb ] || [ 5_route_eco_vt.done -nt 5_route_pre_setup.odb ]; then \
 		cp 5_route.odb 5_route_pre_setup.odb && rm -f 6_* 5_route_eco_setup.done; fi
@@ -125,9 +127,9 @@ probe-eco-setup: probe-eco-vt
 		> $(PROBE_LOGS)/5_6_extract.log 2>&1 || { tail -n 20 $(PROBE_LOGS)/5_6_extract.log; exit 1; }; \
 		$(PROBE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_probe/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_eco_setup \
 			NTM_ECO_SPEF=$(PROBE_RESULTS)/5_route_pre_setup.spef NTM_ECO_SETUP_MARGIN=$(PROBE_ECO_SETUP_MARGIN) \
-			NTM_ECO_HOLD_MARGIN=$(PROBE_ECO_HOLD_MARGIN_SETUP) NTM_ECO_ROUTE_ITERATIONS=12 && \
+			NTM_ECO_HOLD_MARGIN=$(PROBE_ECO_HOLD_MARGIN_SETUP) NTM_ECO_SLEW=$(PROBE_ECO_SLEW) NTM_ECO_ROUTE_ITERATIONS=12 && \
 		touch $(PROBE_RESULTS)/5_route_eco_setup.done; fi
-	grep -E "FLW-091[89]" $(PROBE_LOGS)/5_6_eco_setup.log
+	grep -E "FLW-09(18|19|22)" $(PROBE_LOGS)/5_6_eco_setup.log
 
 # The hold ECO runs only when asked for (PROBE_ECO=1): global route repairs hold with margin.
 PROBE_ECO ?= 0

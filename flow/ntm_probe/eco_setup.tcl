@@ -20,13 +20,37 @@ proc report_eco {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 report_eco "Routed"
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::env(NTM_ECO_SETUP_MARGIN)} {
-  utl::info FLW 919 "Setup ECO: setup clears the margin of $::env(NTM_ECO_SETUP_MARGIN) ps, the routed database stands"
+
+# SLEW
+# repair_design sees no wire on the routed database. In run p26 one net of 54 loads behind a BUFx5 read 347 ps at
+# sign-off (s38), against the limit of 320 ps. A net with a load over NTM_ECO_SLEW ps here gets a stronger driver,
+# of super-low threshold, one size at a time.
+set block [ord::get_db_block]
+set stronger {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4f BUFx5 BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f BUFx12f BUFx16f}
+set slow_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [pin_slew $iterm])}]
+    }
+  }
+  if {$worst > $::env(NTM_ECO_SLEW)} {
+    set inst [[$net getFirstOutput] getInst]
+    lappend slow_drivers $inst
+    utl::info FLW 922 [format "Net %s: worst load slew %.1f ps behind %s" [$net getName] $worst [[$inst getMaster] getName]]
+  }
+}
+if {![llength $slow_drivers] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::env(NTM_ECO_SETUP_MARGIN)} {
+  utl::info FLW 919 "Setup ECO: setup clears the margin of $::env(NTM_ECO_SETUP_MARGIN) ps and no load is over\
+    $::env(NTM_ECO_SLEW) ps, the routed database stands"
   exit
 }
 
 # ECO SCOPE
-set block [ord::get_db_block]
 remove_fillers
 set before [dict create]
 set existing {}
@@ -40,6 +64,27 @@ foreach inst $existing {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
+
+foreach inst $slow_drivers {
+  for {set step 0} {$step < 3} {incr step} {
+    set cell [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+    if {![dict exists $stronger $cell]} {
+      break
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[dict get $stronger $cell]_ASAP7_75t_SL] 0]
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [pin_slew $iterm])}]
+      }
+    }
+    if {$worst <= $::env(NTM_ECO_SLEW)} {
+      break
+    }
+  }
+  utl::info FLW 922 [format "%s now %s, worst load slew %.1f ps" [$inst getName] [[$inst getMaster] getName] $worst]
+}
+report_eco "Slew repaired"
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $::env(NTM_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
