@@ -116,8 +116,8 @@ probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 # buffering on the routed database, and hold misses after it; only the nets of new and resized cells are routed again (flow/ntm_probe/eco_setup.tcl). A new
 # Vt ECO (newer than the saved copy) is saved and repaired; otherwise the repaired database stands.
 PROBE_ECO_HOLD_MARGIN_SETUP ?= 0
-# Sign-off's slew limit is 320 ps
-PROBE_ECO_SLEW ?= 300
+# Sign-off's slew limit is 320 ps. The slew step is off by default (0): its one run, at 88fb192 on p26, did not route.
+PROBE_ECO_SLEW ?= 0
 probe-eco-setup: probe-eco-vt
 	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_setup.odb ] || [ 5_route_eco_vt.done -nt 5_route_pre_setup.odb ]; then \
 		cp 5_route.odb 5_route_pre_setup.odb && rm -f 6_* 5_route_eco_setup.done; fi

@@ -24,7 +24,8 @@ report_eco "Routed"
 # SLEW
 # repair_design sees no wire on the routed database. In run p26 one net of 54 loads behind a BUFx5 read 347 ps at
 # sign-off (s38), against the limit of 320 ps. A net with a load over NTM_ECO_SLEW ps here gets a stronger driver,
-# of super-low threshold, one size at a time.
+# of super-low threshold, one size at a time. The step is off when NTM_ECO_SLEW is 0: on p26 its route of the six
+# nets it touched stood at 361, 184 and 545 violations after three passes (run record t32).
 set block [ord::get_db_block]
 set stronger {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4f BUFx5 BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f BUFx12f BUFx16f}
 set slow_drivers {}
@@ -38,7 +39,7 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [pin_slew $iterm])}]
     }
   }
-  if {$worst > $::env(NTM_ECO_SLEW)} {
+  if {$::env(NTM_ECO_SLEW) > 0 && $worst > $::env(NTM_ECO_SLEW)} {
     set inst [[$net getFirstOutput] getInst]
     lappend slow_drivers $inst
     utl::info FLW 922 [format "Net %s: worst load slew %.1f ps behind %s" [$net getName] $worst [[$inst getMaster] getName]]
