@@ -8,7 +8,8 @@ CHECK_TOP := build/ntm_top/results/asap7/ntm_top/$(REV)
 CHECK_PROBE_ODB ?= $(CHECK_PROBE)/6_final.odb
 CHECK_PROBE_SYNTH ?= $(CHECK_PROBE)/1_synth.v
 CHECK_TOP_ODB ?= $(CHECK_TOP)/6_final.odb
-CHECK_TOP_PLACED ?= $(CHECK_TOP)/3_place.odb
+# b0's top is a0's routed top balanced again, so it has a0's placement
+CHECK_TOP_PLACED ?= build/ntm_top/results/asap7/ntm_top/a0/3_place.odb
 CHECK_SCAN_NETLIST ?= $(CHECK_PROBE_ODB)
 
 # Both revisions' views
