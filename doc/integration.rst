@@ -240,20 +240,20 @@ and chain 35 its fabric_clk flops, so no chain mixes clocks.
      - flops
    * - 0 to 31
      - noc_clk
-     - 1,628 or 1,629 each (p21)
+     - 1,628 or 1,629 each in a0 (p26), 1,665 or 1,666 in b0 (b9)
    * - 32, 33, 34
      - noc_clk
-     - 851, 851, 852 (t17)
+     - 1,083, 1,083, 1,084 (t32)
    * - 35
      - fabric_clk
-     - 138 (t17)
+     - 138 (t32)
 
 In the shift mode scan_en and test_mode are 1 and both clocks run at 10 ns (100 MHz) on their own pins. In the
 func mode both are 0. scan_en is also the test enable of every clock gate. test_mode belongs to the scan port
 set of both levels but reaches no logic in either revision. The SDFH cell has only an inverted output, so each
 chain inverts once for every flop and inverter it passes: the pattern generator takes the parity of each chain
-from the netlist. Every chain shifts without a mismatch on t17's routed top with p21's routed probe in each
-instance, and b0's four probe chains (1,665 and 1,666 flops) on b5's routed probe.
+from the netlist. Every chain shifts without a mismatch on the routed tops t32 and t33 with their own revision's
+routed probe in each instance (``make check-scan-top``).
 
 OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so with the shift SDC it leaves
 the registers behind the clock gates untimed (1,022 endpoints in the probe, 2,684 in the top). With scan_en and
@@ -274,41 +274,35 @@ at 3 mW. The top's figure holds the eight probes, each loaded with its own revis
    * - level
      - revision
      - power
-     - VDD drop
-     - VSS drop
+     - worst rail drop
      - share
      - run
    * - ntm_probe
      - a0
-     - 49.8 mW
-     - 0.64%
-     - 0.57%
+     - 49.9 mW
+     - 0.74%
      - 1.5%
-     - s21 on p21
+     - s38c on p26
    * - ntm_top
      - a0
-     - 403.8 mW
-     - 0.95%
-     - 1.04%
+     - not yet read
+     -
      - 1.5%
-     - t17
+     - s40 on t32
    * - ntm_probe
      - b0
      - 50.3 mW
-     - 0.78%
-     - 0.70%
+     - 0.53%
      - 1.5%
-     - s23 on b5
+     - s39 on b9
    * - ntm_top
      - b0
-     - not built
-     -
-     -
-     -
-     -
+     - 411.3 mW
+     - 1.05%
+     - 1.5%
+     - s41 on t33
 
-For a0 the two levels add to 1.59% on VDD and 1.61% on VSS, against 3%. The SRAMs draw only their stated power
-and their views are typical only, so power and IR drop are estimates.
+For b0 the two levels add to 1.58% on the worse rail, against 3%.
 
 Revision b0
 ===========
@@ -337,98 +331,176 @@ records of read responses take record types 7 and 8 (the revision b0 document, R
 Hand-off timing
 ===============
 
-We read every hand-off SDC on the routed netlist of its level with its corner's SPEF, p21's probe and t17's
-top with p21's probe views, in OpenSTA. Every file reads without a warning. The worst slacks are below (the
-shift figures leave out the registers behind clock gates, as above).
+We read every hand-off SDC on the routed netlist of its level with its corner's SPEF in OpenSTA (``make handoff``):
+the probes of runs p26 (a0) and b9 (b0), and the tops of runs t32 and t33 with their own revision's probe views.
+Every file reads; OpenSTA's check_setup names only the six asynchronous inputs (noc_rst_n, fabric_rst_n and
+xtrig_in), which the SDC times by set_max_delay, and in the shift mode the registers behind clock gates. The worst
+slacks are below (the shift figures leave out the registers behind clock gates, as above).
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - revision
      - mode
      - corner
      - setup
      - hold
    * - ntm_probe
+     - a0
      - func
      - SS
+     - +11.5 ps
+     - -92.5 ps
+   * - ntm_probe
+     - a0
+     - func
+     - TT
+     - +173.1 ps
+     - -46.4 ps
+   * - ntm_probe
+     - a0
+     - func
+     - FF
+     - +248.5 ps
+     - -23.7 ps
+   * - ntm_probe
+     - a0
+     - shift
+     - SS
+     - +9,074.1 ps
+     - -92.5 ps
+   * - ntm_probe
+     - a0
+     - shift
+     - TT
+     - +9,235.6 ps
+     - -46.4 ps
+   * - ntm_probe
+     - a0
+     - shift
+     - FF
+     - +9,311.0 ps
+     - -23.7 ps
+   * - ntm_probe
+     - b0
+     - func
+     - SS
+     - +11.0 ps
+     - -15.6 ps
+   * - ntm_probe
+     - b0
+     - func
+     - TT
+     - +215.7 ps
+     - +4.1 ps
+   * - ntm_probe
+     - b0
+     - func
+     - FF
+     - +291.6 ps
+     - +4.0 ps
+   * - ntm_probe
+     - b0
+     - shift
+     - SS
+     - +9,073.5 ps
+     - -15.6 ps
+   * - ntm_probe
+     - b0
+     - shift
+     - TT
+     - +9,278.2 ps
+     - +4.1 ps
+   * - ntm_probe
+     - b0
+     - shift
+     - FF
+     - +9,354.1 ps
+     - +4.0 ps
+   * - ntm_top
+     - a0
+     - func
+     - SS
+     - +12.5 ps
+     - +32.4 ps
+   * - ntm_top
+     - a0
+     - func
+     - TT
+     - +164.6 ps
+     - +21.7 ps
+   * - ntm_top
+     - a0
+     - func
+     - FF
+     - +257.7 ps
+     - +3.7 ps
+   * - ntm_top
+     - a0
+     - shift
+     - SS
+     - +696.4 ps
+     - +38.0 ps
+   * - ntm_top
+     - a0
+     - shift
+     - TT
+     - +771.9 ps
+     - +22.2 ps
+   * - ntm_top
+     - a0
+     - shift
+     - FF
+     - +812.9 ps
      - +10.6 ps
-     - +19.8 ps
-   * - ntm_probe
-     - func
-     - TT
-     - +228.4 ps
-     - -4.3 ps
-   * - ntm_probe
-     - func
-     - FF
-     - +260.7 ps
-     - -23.2 ps
-   * - ntm_probe
-     - shift
-     - SS
-     - +9,078.2 ps
-     - +27.2 ps
-   * - ntm_probe
-     - shift
-     - TT
-     - +9,290.9 ps
-     - -4.3 ps
-   * - ntm_probe
-     - shift
-     - FF
-     - +9,323.2 ps
-     - -23.2 ps
    * - ntm_top
+     - b0
      - func
      - SS
-     - -12.7 ps
-     - +25.9 ps
+     - +11.4 ps
+     - +35.9 ps
    * - ntm_top
+     - b0
      - func
      - TT
-     - +127.1 ps
-     - +13.5 ps
+     - +163.6 ps
+     - +22.2 ps
    * - ntm_top
+     - b0
      - func
      - FF
-     - +205.3 ps
-     - -4.0 ps
+     - +256.8 ps
+     - +8.1 ps
    * - ntm_top
+     - b0
      - shift
      - SS
-     - +700.3 ps
-     - +31.4 ps
+     - +696.8 ps
+     - +38.0 ps
    * - ntm_top
+     - b0
      - shift
      - TT
-     - +778.3 ps
-     - +15.3 ps
+     - +772.2 ps
+     - +22.2 ps
    * - ntm_top
+     - b0
      - shift
      - FF
-     - +819.5 ps
-     - +6.6 ps
+     - +813.1 ps
+     - +13.3 ps
 
-The top's setup at SS and its hold at FF are sign-off's own misses inside the strip (run t17). With the
-insertion delay restated from t17, its port paths pass at every corner, where against run t2's figures the tap
-inputs had missed hold by 134.0 ps at FF on t16. In the probe the registers stand earlier than the stated
-arrival less the spine (168.4 ps against 205 ps at FF), so its drain_data outputs miss hold by 23.2 ps against a
-top register at that arrival. Sign-off counts from the routed arrival and passes these port paths in the probe
-(run s22).
+The tops' port paths pass at every corner. The probes' stand-alone SDCs miss hold at the tap inputs (a0 by 92.5 ps
+at SS, at u_tap.req_class_q[1]; b0 by 15.6 ps): they keep the mode SDC's BUFx2 driving cell on the noc_clk port, which
+puts 91.6 ps at SS into the probe's tree, while the input delays count from the stated arrival without it. Taken out
+of the report's own figures, that cell's delay leaves the a0 path at about -0.9 ps. The probes' own sign-off, which counts from the routed arrival, passes
+these paths. The probe's SDC is to be written without a driving cell on its clock port, as its timing views are.
 
 Open items
 ==========
 
-- The a0 top is not signed off (run t17). Setup is -12.7 ps at SS on 10 endpoints and hold -4.0 ps at FF on 3,
-  400 pins miss the slew limit, detailed routing leaves 2,939 violations with 71 LVS shorts and 566 drc markers,
-  and flat timing gives a noc_clk skew of 142.3 ps at SS. The top's clock arrival and the port timing can move
-  with its closure.
-- The RTL now has a register stage for the timestamp, the configuration bus and the probes' reset beside each
-  probe's pins (design review DR-19). Nothing at the strip's ports changes, but no routed top has it yet, so the
-  insertion delay and the port timing stated here come from the top before it.
-- The b0 probe is signed off (runs b5 and s23, and again b6 and s25) and its outline and 893 pins equal a0's. The
-  b0 top is a0's routed top with b0's probe views and GDS, and it is not built, so there are no b0 top views, and
-  the two revisions' tops are not compared.
-- The specification states no fabric_clk arrival, so the hand-off SDC takes t16's.
+- The a0 probe (run p26) has 26 pins over the 320 ps slew limit at SS, all on one net of 54 loads behind a BUFx5, so
+  neither the a0 probe nor the a0 top is signed off. Both b0 levels are signed off (runs s39 and s41).
+- The a0 probe's utilization is 51.54%, over its 51% target.
 - The SRAM views are typical only and carry 10% of derate, so timing and power that rest on them are estimates.

@@ -6,13 +6,13 @@ ntm_probe-a0,core_area_um2,16826.6
 ntm_probe-a0,die_area_um2,16922.5
 ntm_probe-a0,excepted_endpoints,0
 ntm_probe-a0,exceptions,4
-ntm_probe-a0,hold_slack_ns,-0.002634
+ntm_probe-a0,hold_slack_ns,0.001634
 ntm_probe-a0,period_ns,0.9375
-ntm_probe-a0,power_mw,49.8962
-ntm_probe-a0,setup_slack_ns,0.011535
+ntm_probe-a0,power_mw,49.8996
+ntm_probe-a0,setup_slack_ns,0.011536
 ntm_probe-a0,synth_cells,28149
 ntm_probe-a0,timed_endpoints,27308
-ntm_probe-a0,wire_length_um,275926
+ntm_probe-a0,wire_length_um,276167
 ntm_probe-b0,bench_tap_flits_per_cycle,2
 ntm_probe-b0,bench_trace_flits_per_cycle,1
 ntm_probe-b0,cell_area_um2,5434.18
@@ -44,16 +44,16 @@ ntm_top-a0,timed_endpoints,25774
 ntm_top-a0,wire_length_um,949212
 ntm_top-b0,bench_tap_flits_per_cycle,2
 ntm_top-b0,bench_trace_flits_per_cycle,1
-ntm_top-b0,cell_area_um2,5061.8
+ntm_top-b0,cell_area_um2,5241.16
 ntm_top-b0,core_area_um2,154917
 ntm_top-b0,die_area_um2,154917
 ntm_top-b0,excepted_endpoints,476
 ntm_top-b0,exceptions,12
-ntm_top-b0,hold_slack_ns,-0.002903
+ntm_top-b0,hold_slack_ns,0.00811
 ntm_top-b0,max_delays_ns,0.9375
 ntm_top-b0,period_ns,0.9375
-ntm_top-b0,power_mw,410.873
-ntm_top-b0,setup_slack_ns,0.059938
+ntm_top-b0,power_mw,411.286
+ntm_top-b0,setup_slack_ns,0.011362
 ntm_top-b0,synth_cells,9317
 ntm_top-b0,timed_endpoints,25774
-ntm_top-b0,wire_length_um,960290
+ntm_top-b0,wire_length_um,950948

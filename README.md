@@ -14,9 +14,9 @@ response's payload in its trace record.
 the trace buffers at the west and east edges, the register files north of center with a 4.32 um routing channel
 above them, the tap registers along the south edge.*
 
-![ntm_top routed, run t31](runs/t31_top_routed.png)
+![ntm_top routed, run t32](runs/t32_top_routed.png)
 
-*The strip after detailed routing and its ECO steps (run t31, 1,505.95 x 102.87 um): eight probes around the top
+*The strip after detailed routing and its ECO steps (run t32, 1,505.95 x 102.87 um): eight probes around the top
 region, with the north band above them and the tap pads in the south band below.*
 
 ## Targets and results
@@ -25,14 +25,16 @@ Figures are from the runs named, recorded in [runs/](runs/README.rst). The sign-
 are in [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`). The figures of this table come from
 these commits and runs:
 
-- Probes: p21 (13de399) and b5 (bae82b8, a8d2401) first, built again on each new build machine with the same
-  figures, last as p24 and b8 (b7204b8) and signed off in s29, s30, s32 and s33 (d2e24ac, SIGNOFF PASS, 29 checks
-  each); their views were written again with 752f87d.
-- Top: t30 (45bc10e, lane repeaters at their heights and head relays) and t31 (7e19944, t30's lane database and
-  the lane driver Vt step), put to sign-off in s37 (6f75cfe, SIGNOFF FAIL: 28 passed, slew failed on 3 pins) and
-  read by flat timing with s32's probe (run record t30); before them t27 and t28 (run record t27), signed off in s35. Rows that name earlier runs (t17, t21, t25) keep those runs' figures. Mutant and coverage figures
-  of the top are from t17's whole run (sources of 18ecced); s34 and s35 passed both checks again.
-- Both probes are signed off; neither top is, with every miss in [signoff/pending](signoff/pending).
+- Probes: p26 (a0; c9d3246's RTL, ff931c5 to detailed route, the Vt ECO of dce9b06, the setup ECO of 7c53f83,
+  which changed nothing) and b9 (b0; 696015a), built from clean worktrees on a new build machine, put to sign-off in
+  s38c (a0) and s39 (b0). Rows that name p21, b5 and
+  their rebuilds keep those runs' figures.
+- Top: t32 (a0; f01c8a0 to the lane step, 1230101 for the lane Vt step) and t33 (b0's top: t32's routed top balanced
+  again to b9's views), put to sign-off in s40 and s41, read by flat timing with the probes' sign-off netlists, and
+  measured for insertion delay on their final databases (run record t32). Rows that name earlier runs (t17, t21,
+  t25, t30, t31) keep those runs' figures. Mutant and coverage figures of the top are from t17's whole run (sources
+  of 18ecced); s34, s35 and s41 passed both checks again.
+- Misses are listed in [signoff/pending](signoff/pending).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,37 +44,40 @@ these commits and runs:
 | coverage | 90% of lines and branches | 100% of lines (1,026) and 99.461% of branches (369 of 371), with four points listed as left out | t17 sign-off |
 | trigger to freeze | 8 noc_clk cycles | last RAM write in T8 at the latest, 72 freezes | `make freeze-ram` |
 | window statistics | exact against a cycle model | 15,469 binned results, carries, saturation, wraps and clears | `make histogram-stats` |
-| probe size | about 24,000 cells | a0 27,943 cells, b0 29,464, at WINDOWS 2, flat | p21; b5 synthesis |
+| probe size | about 24,000 cells | a0 28,149 cells, b0 29,783, at WINDOWS 2, flat | p26; b9 synthesis |
 | probe outline (frozen) | die_area_um2 at most 16,923 | die 177.552 x 95.31 um (16,922 um2), core 177.552 x 94.77 um, in both revisions | p11, kept since; b5 |
 | probe timing after CTS, SS, OCV, scan | within 5% of 937.5 ps (-47 ps) | setup +0.4 ps, hold +9.2 ps (4,014 hold buffers) | p21 |
-| probe routed, sign-off timing | setup at SS, hold at SS and FF, with OCV | a0: setup +10.6 ps after the Vt ECO, hold +4.4 ps; b0: setup +11.3 ps, hold +0.5 ps | s22; b5 and s23 |
-| probe routing | no marker | 0 in both revisions | p21; b5 |
-| probe utilization | 51% routed (a0), at most 56% (b0) | a0 50.83%, b0 52.68%, taps, tree and hold buffers counted | p21; b5, `scripts/utilization.py` |
+| probe routed, sign-off timing | setup at SS, hold at SS and FF, with OCV | a0: setup +11.5 ps after the Vt ECO, hold +1.6 ps; b0: setup +11.0 ps, hold +4.0 ps | s38c on p26; s39 on b9 |
+| probe routing | no marker | 0 in both revisions | p26, b9; s38c, s39 |
+| probe utilization | 51% routed (a0), at most 56% (b0) | a0 51.54% (over, listed in pending), b0 52.68%, taps, tree and hold buffers counted (p21: 50.83%) | p26; b9, `scripts/utilization.py` |
 | noc_clk skew in the probe | 5% of the period at port registers | port skew 19.7 ps against 46.9 ps; clock skew 56.9 ps; clock pin slew 23.5 ps at TT against 60 ps | p21, sign-off |
-| scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (851, 851 and 852 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p21; b5; t17 with p21's netlist, `make check-scan-top` |
-| probe power and IR drop | 1.5% per level | a0 49.8 mW, b0 50.3 mW; IR drop 0.64% (VDD) and 0.57% (VSS) in a0 | s22; s23; p21 |
-| SLVT share | at most 35% of cells | probe a0 6.0%, b0 5.7%, top 5.1% | p21; b5; t31, `scripts/vt_mix.py` |
-| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b8 against p24; t31's b0 top against t31, `compare_revisions.py` |
+| scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p26; b9; t32 and t33 with their probes, `make check-scan-top` |
+| probe power and IR drop | 1.5% per level | a0 49.9 mW, b0 50.3 mW; IR drop 0.64% (VDD) and 0.57% (VSS) in a0 | s38c; s39; p21 |
+| SLVT share | at most 35% of cells | probe a0 6.8%, b0 5.9%, top 5.0% (a0 and b0) | p26; b9; t32, t33, `scripts/vt_mix.py` |
+| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins (5,922 shapes) identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b9 against p26; t33 against t32, `compare_revisions.py` |
 | top size (own logic) | about 12,000 cells | 8,095 cells in the top region after placement, with port buffers, 2,760 lane repeaters and 996 head buffers in the bands and channels | t17, `scripts/channels.py` |
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
-| noc_clk insertion delay (register arrival) | stated for integration | the top's registers at 613.6 ps mean at SS, 496.2 at TT and 434.4 at FF; the spine reaches the eight probe pins at 302.7 to 320.6 ps at SS and 223.8 to 233.8 ps at FF | t17, extracted, no OCV |
-| top global route | no overflow | 0, with 14,832 tap pads and 219 head relays; setup +71.0 ps and hold +5.0 ps after its repair (t27: +2.8 and +5.0) | t30 |
-| top detailed route | no violation | 0 after the clock ECO's route and after the lane step's (79 after the flow's three passes); sign-off: no rule violation, no LVS short, no drc marker | t27, t28; s34, s35 |
-| top routed timing | setup at SS, hold at SS and FF | setup +52.3 ps, hold +12.4 ps, every corner and mode; 3 pins over the 320 ps slew limit at SS (16 at FF), all on one scan enable net of 57 loads in u_arbiter, worst 320.4 ps; no lane pin over (s35 on t28: +75.1, +7.4 and 58 lane pins, worst 391 ps) | s37 on t31; s35 on t28 |
+| noc_clk and fabric_clk insertion delay (register arrival) | stated for integration | noc_clk 573.0 ps at SS, 462.0 at TT and 403.5 at FF at the top's own registers, the same in both revisions within 0.1 ps, of which the spine to the probes' pins 347.8, 282.5 and 247.8 ps (a0) and 338.0, 275.9 and 243.0 ps (b0); fabric_clk 141.6, 103.3 and 83.4 ps | t32, t33, extracted, `make top-clock-report` |
+| top global route | no overflow | 0, with 14,832 tap pads and 219 head relays; setup +65.0 ps and hold +4.8 ps after its repair (t30: +71.0 and +5.0) | t32 |
+| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0; sign-off of t33 (s41) and of p26 (s38c): no rule violation, drc marker or LVS short; s40 on t32 not yet read | t32, t33; s40, s41 |
+| top routed timing | setup at SS, hold at SS and FF | b0 (t33): setup +11.4 ps, hold +8.1 ps, no pin over the slew limit, power 411.3 mW. a0 (t32): the lane Vt step's own extraction reads setup and every lane within its margins (no setup path under 10 ps, no pin over the slew limit, with p25's views); its sign-off s40 had not ended when this was written. Before: s37 on t31, setup +52.3 ps, hold +12.4 ps, 3 scan enable pins at 320.4 ps | s40 on t32; s41 on t33 |
 | top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
-| noc_clk skew across the hierarchy | 100 ps | 81.4 ps at SS and 67.0 ps at FF over 55,394 register pins; flat setup +15.7 ps at SS and +300.0 at FF, hold +27.2 ps at SS and +4.5 at FF: PASS at both corners. With b0's probe: not yet read on t31's b0 top; on t28 with b0's own clock ECO, PASS at SS and hold -2.1 ps at FF at one top scan input (t28 with a0's probe: PASS, skew 77.7 and 64.0 ps) | t31 with s37's and s32's netlists, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (29 checks); top a0: SIGNOFF FAIL, 28 checks pass, electrical failed (3 scan enable pins at 320.4 ps); top b0: built on t31 with its own clock ECO, not yet put to sign-off (s36 on t28: SIGNOFF OPEN) | s32; s33; s37; s36; [signoff/pending](signoff/pending) |
+| noc_clk skew across the hierarchy | 100 ps | b0 (t33 with s41's and s39's netlists): skew 66.7 ps at SS and 63.1 ps at FF over 56,586 register pins; flat setup +11.4 ps at SS and +256.8 at FF, hold +24.4 ps at SS and +2.6 at FF: PASS at both corners. a0 (t32): not yet read (it needs s40's netlist); t31 read 81.4 and 67.0 ps | t32 and t33 with their sign-off netlists, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF OPEN (27 passed; open: electrical, 26 slew pins on one net); probe b0: SIGNOFF PASS (28 checks); top a0: s40 running when this was written, its levels check open with the probe's; top b0: SIGNOFF PASS (29 checks) | s38c; s39; s40; s41; [signoff/pending](signoff/pending) |
 
 ## Status
 
 Closed: the trial netlist at full size; the second review's cases (design review DR-12 to DR-16); the first full
-pass; the AHB-Lite reset (DR-18); the b0 probe as an ECO on the a0 probe, signed off; the hand-off views and the
-integration notes; the broadcast register stage in the specification, review (DR-19), RTL and bench; flat timing
-of the strip with the a0 probe (setup, hold and noc_clk skew within 100 ps at SS and FF, runs t28 and t31); the
-lane slew pins (none over the limit on t31: the lane repeaters now stand at their heights). Open: the a0 top's slew
-check (3 scan enable pins of u_arbiter at 320.4 ps, s37), the b0 top's sign-off and flat timing (built on t31 with
-its own clock ECO, not yet run), make signoff from a clean checkout and the release, each in signoff/pending.
-Neither top is signed off.
+pass; the AHB-Lite reset (DR-18); the b0 probe as an ECO on the a0 probe; the hand-off views and the integration
+notes; the broadcast register stage in the specification, review (DR-19), RTL and bench; the lane slew pins; the
+top's scan enable slew (split by the clock ECO); the histogram's clear pulse (c9d3246, with its bench check); the
+insertion delays restated from the routed tops of both revisions; the documents' points of the last review of
+the interface and the specification; b0's top signed off (s41) with flat timing passing at SS and FF. Open: the a0 probe's
+26 slew pins on one net (its ECO route did not converge) and with them the a0 top's levels check, the a0 top's
+sign-off and flat timing on t32, the a0 probe's utilization (51.54% against 51%), the probes' stand-alone hand-off
+SDCs (driving cell on the clock port), make signoff from a clean checkout and the release, each in signoff/pending
+or below. The a0 levels are not signed off.
+
 
 - RTL. The RTL was frozen at 0524d00. Three changes came since, each asked for by a report. A review of the AHB-Lite
   reset (design review DR-18, 59dd58c): the slave drives HREADYOUT high with OKAY in reset, keeps an address phase
@@ -96,14 +101,15 @@ Neither top is signed off.
   The third (c9d3246) is in the histogram: a response whose binning is decided in the pulse cycle of a clear is
   unbinned, as the specification's "Histogram" states. The bench's hist_clear_binning check (34 offsets around a
   CTRL write that starts counting and clears) fails on the RTL before it, in a0 and b0.
-- Probes. The build machine has been replaced three times since the probes were first signed off, and each time both
-  probes were built again from a clean checkout at fixed thread counts with the same figures: p22 and b6 (signed
+- Probes. The build machine has been replaced four times since the probes were first signed off. The first three
+  times both probes were built again from a clean checkout at fixed thread counts with the same figures: p22 and b6 (signed
   off in s24 and s25, and again at 3bf95a1 in s26 and s27), and p23 and b7 from 4dd9f8c, with s28 giving SIGNOFF
-  PASS ntm_probe-a0 (29 checks). On the current machine p24 and b8 (b7204b8) were signed off in s29 and s30, and
-  their views were written again with 752f87d (no driving cell on the clock pin). b0 is built by make as an
+  PASS ntm_probe-a0 (29 checks). p24 and b8 (b7204b8) were signed off in s29 and s30, and their views were written
+  again with 752f87d (no driving cell on the clock pin). On the current machine the probes were built again on the
+  histogram's mended RTL, as p26 and b9 (run record t32), with figures of their own. b0 is built by make as an
   ECO on the a0 probe: the patched netlist goes into a0's floorplan database (outline, pins, macros, taps and grid) and through a0's stages, with the [frozen] pins, pin
-  order and outline unchanged against a0. Its hold passes by 0.5 ps only, on a trace buffer input whose view is
-  typical-only. The probe's timing views are written one corner a session and without a driving cell on the clock
+  order and outline unchanged against a0. b9's hold passes by 4.0 ps (b8's by 0.5 ps, on a trace buffer input whose view is
+  typical-only). The probe's timing views are written one corner a session and without a driving cell on the clock
   port.
 - Top. t21 is the best routed top and the first with the broadcast stage: the stage registers are placed above
   their probe pins before the scan stitch and every lane ends at a repeater at the top region's edge (c05ff7c),
@@ -155,11 +161,25 @@ Neither top is signed off.
   slew on 3 scan enable pins of one 57-load net in u_arbiter (320.4 ps), which the next run splits. Flat timing
   passes at both corners (skew 81.4 and 67.0 ps). b0's top now runs the clock ECO again on a0's route with b0's
   views (run record t30).
+- t32 and t33 (run record t32): the build machine was replaced with an empty build folder, so both probes and both
+  tops were built again, on the histogram's mended RTL. p25 (a0) ended at -53.0 ps of setup: the hold repair at
+  global route and its legalization had stretched the histogram's statistics compare. The setup repair after the
+  hold repair that b0 had since run b3 now runs in both revisions (ff931c5), and the Vt ECO also swaps scan flops for
+  setup and takes hold paths under 10 ps to slower flavours where setup allows (dce9b06): p26 ends at +11.5 ps of
+  setup with no cell added. Its sign-off found one net of 54 loads behind a BUFx5 at 347 ps (26 pins over the 320 ps
+  limit); a stronger driver meets it, but the probe's ECO routes (eco_setup.tcl) did not converge in three tries, so
+  that step is off by default and the pins stay open. The top (t32) takes the clock ECO's scan enable split to every
+  scan enable net over 250 ps (6 besides the stage registers'), and the lane Vt step also swaps lane cells on
+  setup paths and gives a lane still over the slew limit a stronger driver (1230101), which took trig_event of
+  u_probe_7 from -13.3 ps to over +10 ps and the last lane from 322.8 ps under 300 ps. b0's top (t33) is t32
+  balanced again to b9's views.
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
-- Hand-off. `make handoff REV=a0` writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and stand-alone
-  SDCs per mode and corner, of both levels; the integration notes (doc/) go with them. On t17 every
-  hand-off SDC reads in OpenSTA without a warning. `make signoff` builds both revisions of both levels and fails
+- Hand-off. `make handoff REV=a0` (or `REV=b0`) writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and
+  stand-alone SDCs per mode and corner, of both levels; the integration notes (doc/) go with them. Both revisions' hand-offs were written and read on
+  p26, b9, t32 and t33: every top SDC passes at every corner; the probes' stand-alone SDCs miss hold at the tap inputs
+  (a0 -92.5 ps, b0 -15.6 ps at SS) because they keep the mode SDC's driving cell on noc_clk (integration notes,
+  "Hand-off timing"). `make signoff` builds both revisions of both levels and fails
   unless every level gives SIGNOFF PASS and every own check passes; it has not been run whole.
 - The final outlines stand: probe die 177.552 x 95.31 um, core 177.552 x 94.77 um; top die and core
   1,505.952 x 102.87 um.
@@ -185,6 +205,13 @@ Neither top is signed off.
   exactly as a count crosses 65,536 (ntm_flit_counter.sv line 149) and the reset count of the arbiter's drain_valid
   check (ntm_trace_arbiter.sv line 250).
 - The probe's own port budgets are the project's derivation from the top's, not the specification's.
+- The b0 top's mutant draw in s41 left two survivors, both in b0's CRC: 8 (`u_probe_0.u_crc.rec_crc[4]` inverted,
+  ntm_response_crc.sv line 81) and 23 (`~rsp_record[4]` stuck at 0 in `u_probe_7.u_packer.rsp_crc`,
+  ntm_trace_packer.sv line 159). The check passes its bar, but no better test has been written for them yet.
+- b9 was built by the probe flow of 696015a. The probe's Vt ECO changes since (hold rounds and scan flop swaps,
+  dce9b06) and the setup ECO stage were not run on it, so a rebuild of b0 from the current flow can differ from b9.
+- The a0 top's clock ECO balanced to p25's views; p26's differ from them by 0.6 ps at most in register arrival and
+  0.9 ps in trig_event's clock to output (run record t32).
 - HIST_READS and HIST_WRITES return the words as they stood before a histogram clear for the three cycles after
   the clear ends (cycles p + 129 to p + 131 after the pulse cycle p), because the read word is taken again only by
   the next soft read. STATUS.hist_busy has fallen by then. This was seen in a stand-alone simulation of the probe
