@@ -888,6 +888,56 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 0
      - -29.0 at global route, -0.9 after the Vt ECO, one threshold swap in the setup ECO; a first setup ECO with 10 ps of hold margin (41 buffers) stopped in its route
+   * - s38c
+     - 0eaf973, p26's build
+     - ntm_probe a0
+     - whole sign-off run: SIGNOFF OPEN, 27 passed; open: electrical
+     - +11.5
+     - 0
+     - +1.6
+     - 0
+     - 0; no drc marker, no LVS short
+     - 26 slew pins at SS on net4155 (54 loads behind a BUFx5, 347.0 ps); power 49.9 mW; s38 and s38b before it stopped on 7 open nets of a setup ECO and were superseded
+   * - s39
+     - 05c416e, b9's build, from the patched copy
+     - ntm_probe b0
+     - whole sign-off run: SIGNOFF PASS, 28 checks
+     - +11.0
+     - 0
+     - +4.0
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 50.3 mW; IR drop 0.53%
+   * - t32
+     - f01c8a0 (de98b86's clock ECO) to the lane step, 1230101 for the lane Vt step, 8 threads
+     - ntm_top a0
+     - final, GDS (with p26's probe GDS)
+     - +65.0 at global route; lane Vt step: no path under +10
+     - 0
+     - +4.8 at global route
+     - 0
+     - 54 after the flow's three passes; 0 after each ECO step's route
+     - 21 scan enable nets split (6 outside the stage registers); 1,761 hold buffers; lane Vt step: 5 cells on setup paths to SLVT, 1 stronger driver
+   * - t33
+     - t32's lane step database with b9's views (1230101)
+     - ntm_top b0
+     - final, GDS
+     - +12.5 (ECO's own model)
+     - 0
+     - +3.7 (before repair)
+     - 0
+     - 0 after nine passes of the ECO's route
+     - probes shifted to -3.9 ps at SS and -8.7 ps at FF against the top; 164 cells added
+   * - s41
+     - 05c416e, from the patched copy, t33's build
+     - ntm_top b0
+     - whole sign-off run: SIGNOFF PASS, 29 checks
+     - +11.4
+     - 0
+     - +8.1
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 411.3 mW; IR drop 1.05%; mutant survivors 8 and 23 (b0's CRC); flat timing PASS at SS and FF (skew 66.7 and 63.1 ps)
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
@@ -896,4 +946,4 @@ Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_cloc
 ``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
 (t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
 end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26), ``t27_top.rst`` (t27, s34, t28, s35 and t29),
-``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33 and s38 to s41).
+``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33, s38 to s41).

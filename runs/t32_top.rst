@@ -119,3 +119,33 @@ Insertion delay
 
 The stated figures had been t17's (614, 496 and 434 ps) and, for fabric_clk, t16's (134.6, 99.4 and 81.1 ps).
 The noc_clk port registers lie within 28.7 ps (a0) and 29.2 ps (b0) of the mean at SS.
+
+Sign-off
+--------
+
+- s38 and s38b (probe a0 on p26, stopped or superseded): the first found 7 open nets, which the setup ECO's
+  threshold swap had left without wires when it wrote its database without a route (140f33d), and one hold miss of
+  2.6 ps at the tap input u_tap.req_valid_q; both gone after dce9b06. Both found 26 pins over the slew limit at SS
+  on net4155 (54 loads behind a BUFx5, 347.0 ps at _35505_/A1). Read with s38b's SS parasitics, that driver's SLVT
+  twin gives 334.7 ps, a BUFx6f 323.7, a BUFx8 310.7 and a BUFx12f 297.9 ps. The setup ECO's slew step of 88fb192
+  resized three drivers and routed their six nets again, and that route stood at 361, 184 and 545 violations
+  after three passes, as the probe's ECO routes with 41 and with 19 touched nets had before (309 to 484, and 230 and
+  167). It was stopped, the step is off by default (7c53f83), and the slew pins are a pending row.
+- s38c (probe a0, p26 as the Vt ECO of dce9b06 left it): ``SIGNOFF OPEN ntm_probe-a0 (not signed off): 27 passed;
+  open: electrical``, setup +11.5 ps, hold +1.6 ps, power 49.9 mW, IR drop 0.74%, no routing violation, drc marker
+  or LVS short.
+- s39 (probe b0, b9): ``SIGNOFF PASS ntm_probe-b0: 28 passed``, setup +11.0 ps, hold +4.0 ps, power 50.3 mW.
+- s41 (top b0, t33): ``SIGNOFF PASS ntm_top-b0: 29 passed``, setup +11.4 ps, hold +8.1 ps, power 411.3 mW, IR drop
+  1.05%. Its mutant draw left survivors 8 and 23, both in b0's CRC; the check passed its bar.
+- Flat timing of b0 (t33 with s41's and s39's netlists): PASS at SS (setup +11.4, hold +24.4 ps, skew 66.7 ps over
+  56,586 register pins) and at FF (setup +256.8, hold +2.6 ps, skew 63.1 ps).
+- s40 (top a0, t32) started after s38c and had not ended when this record was written; its levels check is open
+  with the probe's slew pins.
+
+Own checks on these builds: SLVT share 6.8% (p26), 5.9% (b9) and 5.0% (both tops); channels PASS; scan shift
+through the probes' four chains and the top's 36 chains with no mismatch in both revisions; the four-state reset
+check PASS in both; compare_revisions PASS on the probes (893 pins) and the tops (5,460 pins); utilization of
+p26 51.54%, over its 51% target (b9 52.68%, under 56%).
+
+Pictures: ``t32_top_routed.png`` (t32's final DEF with the probe's abstract, ``scripts/layout_picture.py``) and
+``t32_congestion.png`` (t32's global route, no overflow).
