@@ -139,8 +139,11 @@ Sign-off
   1.05%. Its mutant draw left survivors 8 and 23, both in b0's CRC; the check passed its bar.
 - Flat timing of b0 (t33 with s41's and s39's netlists): PASS at SS (setup +11.4, hold +24.4 ps, skew 66.7 ps over
   56,586 register pins) and at FF (setup +256.8, hold +2.6 ps, skew 63.1 ps).
-- s40 (top a0, t32) started after s38c and had not ended when this record was written; its levels check is open
-  with the probe's slew pins.
+- s40 (top a0, t32) started after s38c and had not ended at this stop. Read from its log and reports then: 20 checks
+  passed (timing, parasitics, electrical, routing, LVS, power and IR among them), setup +12.5 ps at SS and hold +3.7 ps
+  at FF, no pin over the slew limit. Its levels check is open with the probe's slew pins.
+- Flat timing of a0 (t32 with s40's and s38c's netlists): PASS at SS (setup +9.9, hold +23.1 ps, skew 82.4 ps over
+  55,394 register pins) and at FF (setup +257.7, hold +0.8 ps, skew 77.9 ps).
 
 Own checks on these builds: SLVT share 6.8% (p26), 5.9% (b9) and 5.0% (both tops); channels PASS; scan shift
 through the probes' four chains and the top's 36 chains with no mismatch in both revisions; the four-state reset

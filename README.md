@@ -59,11 +59,11 @@ these commits and runs:
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
 | noc_clk and fabric_clk insertion delay (register arrival) | stated for integration | noc_clk 573.0 ps at SS, 462.0 at TT and 403.5 at FF at the top's own registers, the same in both revisions within 0.1 ps, of which the spine to the probes' pins 347.8, 282.5 and 247.8 ps (a0) and 338.0, 275.9 and 243.0 ps (b0); fabric_clk 141.6, 103.3 and 83.4 ps | t32, t33, extracted, `make top-clock-report` |
 | top global route | no overflow | 0, with 14,832 tap pads and 219 head relays; setup +65.0 ps and hold +4.8 ps after its repair (t30: +71.0 and +5.0) | t32 |
-| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0; sign-off of t33 (s41) and of p26 (s38c): no rule violation, drc marker or LVS short; s40 on t32 not yet read | t32, t33; s40, s41 |
-| top routed timing | setup at SS, hold at SS and FF | b0 (t33): setup +11.4 ps, hold +8.1 ps, no pin over the slew limit, power 411.3 mW. a0 (t32): the lane Vt step's own extraction reads setup and every lane within its margins (no setup path under 10 ps, no pin over the slew limit, with p25's views); its sign-off s40 had not ended when this was written. Before: s37 on t31, setup +52.3 ps, hold +12.4 ps, 3 scan enable pins at 320.4 ps | s40 on t32; s41 on t33 |
+| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0; sign-off of t33 (s41) and of p26 (s38c): no rule violation, drc marker or LVS short; s40 on t32: routing and LVS passed, drc not read by this stop | t32, t33; s40, s41 |
+| top routed timing | setup at SS, hold at SS and FF | b0 (t33): setup +11.4 ps, hold +8.1 ps, no pin over the slew limit, power 411.3 mW. a0 (t32): s40's timing, parasitics and electrical groups passed (setup +12.5 ps at SS, hold +3.7 ps at FF, no pin over the slew limit, power and IR drop passed); the run had not ended at this stop. Before: s37 on t31, setup +52.3 ps, hold +12.4 ps, 3 scan enable pins at 320.4 ps | s40 on t32; s41 on t33 |
 | top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
-| noc_clk skew across the hierarchy | 100 ps | b0 (t33 with s41's and s39's netlists): skew 66.7 ps at SS and 63.1 ps at FF over 56,586 register pins; flat setup +11.4 ps at SS and +256.8 at FF, hold +24.4 ps at SS and +2.6 at FF: PASS at both corners. a0 (t32): not yet read (it needs s40's netlist); t31 read 81.4 and 67.0 ps | t32 and t33 with their sign-off netlists, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF OPEN (27 passed; open: electrical, 26 slew pins on one net); probe b0: SIGNOFF PASS (28 checks); top a0: s40 running when this was written, its levels check open with the probe's; top b0: SIGNOFF PASS (29 checks) | s38c; s39; s40; s41; [signoff/pending](signoff/pending) |
+| noc_clk skew across the hierarchy | 100 ps | b0 (t33 with s41's and s39's netlists): skew 66.7 ps at SS and 63.1 ps at FF over 56,586 register pins; flat setup +11.4 ps at SS and +256.8 at FF, hold +24.4 ps at SS and +2.6 at FF: PASS at both corners. a0 (t32 with s40's and s38c's netlists): skew 82.4 ps at SS and 77.9 ps at FF over 55,394 register pins; flat setup +9.9 ps at SS and +257.7 at FF, hold +23.1 ps at SS and +0.8 at FF: PASS at both corners | t32 and t33 with their sign-off netlists, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF OPEN (27 passed; open: electrical, 26 slew pins on one net); probe b0: SIGNOFF PASS (28 checks); top a0: s40 had passed 20 checks (routing, LVS, timing and electrical among them) and not ended at this stop, its levels check open with the probe's; top b0: SIGNOFF PASS (29 checks) | s38c; s39; s40; s41; [signoff/pending](signoff/pending) |
 
 ## Status
 
@@ -74,7 +74,7 @@ top's scan enable slew (split by the clock ECO); the histogram's clear pulse (c9
 insertion delays restated from the routed tops of both revisions; the documents' points of the last review of
 the interface and the specification; b0's top signed off (s41) with flat timing passing at SS and FF. Open: the a0 probe's
 26 slew pins on one net (its ECO route did not converge) and with them the a0 top's levels check, the a0 top's
-sign-off and flat timing on t32, the a0 probe's utilization (51.54% against 51%), the probes' stand-alone hand-off
+whole sign-off on t32 (s40 had not ended; flat timing passes), the a0 probe's utilization (51.54% against 51%), the probes' stand-alone hand-off
 SDCs (driving cell on the clock port), make signoff from a clean checkout and the release, each in signoff/pending
 or below. The a0 levels are not signed off.
 
