@@ -23,10 +23,14 @@ PROBE_SOURCES := $(if $(filter b0,$(REV)),b0-src)
 # repair stopped at its 3% bound at -1.0 ps.
 PROBE_B0_SETTINGS := NTM_GRT_HOLD_BUFFER_PERCENT=4
 
+# The last design repair at global route keeps 35% of slew margin (global_route_setup.tcl); the flow's other
+# repairs keep SLEW_MARGIN.
+PROBE_GRT_SLEW_MARGIN ?= 35
+
 PROBE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/ntm_probe/config.mk \
 	WORK_HOME=$(PROBE_WORK) NTM_BUILD=$(PROBE_WORK) NUM_CORES=$(PROBE_CORES) FLOW_VARIANT=$(PROBE_VARIANT) NTM_REVISION=$(REV) \
-	NTM_RTL=$(PROBE_RTL) DONT_USE_CELLS='$(PROBE_DONT_USE)' $(if $(filter b0,$(REV)),$(PROBE_B0_SETTINGS))
+	NTM_RTL=$(PROBE_RTL) DONT_USE_CELLS='$(PROBE_DONT_USE)' NTM_GRT_SLEW_MARGIN=$(PROBE_GRT_SLEW_MARGIN) $(if $(filter b0,$(REV)),$(PROBE_B0_SETTINGS))
 
 .PHONY: probe-synth probe-floorplan probe-place probe-cts probe-route probe-eco probe-eco-vt probe-eco-setup probe-final probe-abstract probe-views probe-place-ci \
 	probe-floorplan-check probe-early

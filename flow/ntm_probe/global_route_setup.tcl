@@ -17,7 +17,13 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent $::env(NTM_G
   }
   utl::warn FLW 976 "Hold repair at 10 ps stopped at its bound of $::env(NTM_GRT_HOLD_BUFFER_PERCENT)% of the cells in buffers"
 }
-repair_design_helper
+# SLEW MARGIN FOR THE ROUTE
+# The estimate at global route reads below the detailed route on long nets of many loads. In run p26 the net of 53
+# loads behind place4156 (a BUFx5) read 236.8 ps in a global route of its 5_1_grt database and 346.3 ps on its
+# detailed route, 1.46 times as much, against the limit of 320 ps; no ECO route of the routed probe converged. The
+# last design repair here keeps NTM_GRT_SLEW_MARGIN percent of margin, so that such a net leaves global route at
+# 208 ps or less (35%).
+repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(NTM_GRT_SLEW_MARGIN)
 
 global_route -start_incremental
 detailed_placement
