@@ -53,7 +53,7 @@ proc objects {collection} {
   }
   set names [lmap word $collection { string range $word [expr {[string first : $word] + 1}] end }]
   switch $kinds {
-    all { return "\[[lindex $names 0]\]" }
+    all { return [expr {$names eq "all_inputs_no_clocks" ? "\[all_inputs -no_clocks\]" : "\[[lindex $names 0]\]"}] }
     port { return "\[get_ports [wrap $names]\]" }
     clock { return "\[get_clocks [wrap $names]\]" }
     lib_cell { return "\[get_lib_cells [wrap $names]\]" }
@@ -102,7 +102,7 @@ proc number {value} {
   return [expr {$text eq "-0" ? 0 : $text}]
 }
 
-foreach command {set_clock_uncertainty set_case_analysis set_driving_cell set_load set_timing_derate
+foreach command {set_clock_uncertainty set_case_analysis set_load set_timing_derate
                  set_false_path set_max_delay set_min_delay set_multicycle_path set_propagated_clock
                  set_input_transition set_max_transition set_max_fanout set_max_capacitance} {
   proc $command {args} "emit $command \$args"
@@ -111,7 +111,40 @@ foreach command {set_clock_uncertainty set_case_analysis set_driving_cell set_lo
 proc create_clock {args} {
   set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
   set ::period($name) [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
+  foreach argument $args {
+    foreach word $argument {
+      if {[string match port:* $word]} {
+        lappend ::clock_ports $word
+      }
+    }
+  }
   emit create_clock $args
+}
+
+# A clock port takes no driving cell: the register arrival above counts from the clock pin, and a driving cell
+# would put every register behind that pin later by its delay (44 ps at SS on the probe's noc_clk). The
+# mode's driving cell goes to the other inputs.
+set clock_ports {}
+proc set_driving_cell {args} {
+  set kept {}
+  foreach argument $args {
+    if {$argument eq "all:all_inputs"} {
+      set argument all:all_inputs_no_clocks
+    } elseif {[llength $argument] > 0 && [string match port:* [lindex $argument 0]]} {
+      set ports {}
+      foreach word $argument {
+        if {$word ni $::clock_ports} {
+          lappend ports $word
+        }
+      }
+      set argument $ports
+      if {![llength $argument]} {
+        return
+      }
+    }
+    lappend kept $argument
+  }
+  emit set_driving_cell $kept
 }
 
 # The sign-off command's helper gives '-clock CLOCK -reference_pin PIN' for the register nearest the mean
