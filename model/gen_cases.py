@@ -82,6 +82,12 @@ MIN_CREDITS = 13               # the specification's minimum for one trace flit 
 FREEZE_SOFT = 16
 FREEZE_XTRIG = 8
 
+# CTRL bit 4 is free in a0 and crc_enable in b0
+CTRL_BIT4 = 1 << 4
+
+# past the 4,095 cycles that an RSP timestamp delta reaches
+PAIR_GAP = 4100
+
 # The records of the tap cycle before a trigger's reach the packer together with trig_freeze, so the last ones
 # accepted are those of the tap cycle two before the trigger's.
 FREEZE_LAST_ACCEPTED = -2
@@ -896,6 +902,7 @@ def case_trace(windows):
     program.emit([CMD_FAIRNESS, 1], "round robin window closes")
     program.finish_trace()
     closing(program, cnt=True)
+    full_pairs(program)
     flush_held_bits(program, 0)
     program.end()
     return program
@@ -932,6 +939,42 @@ def flush_held_bits(program, probe):
         program.drain()
     program.digest(probe)
     program.emit([CMD_FLUSH_HELD, probe, 2, 0, 0], "probe %d trial records in the trace" % probe)
+
+
+def full_pairs(program):
+    """An RSP and a REQ record of one tap cycle, both in the full form, in each combination of payload. Each
+    response answers the request of the pair before, PAIR_GAP cycles earlier, so no RSP delta reaches it, and
+    each request lies far outside the address delta of the request before. The windows stay as the trace case
+    set them: window 0 traces 0x4000_0000 to 0x4000_1FFF without payload, window 1 every address with payload.
+    Every probe writes CTRL bit 4, which a0 ignores. In b0 it is crc_enable, so the RSP record of the first pair,
+    which has no payload, keeps its CRC, and in the second pair the CRC gives way to the REQ record's payload on
+    even probes only."""
+    for p in range(PROBES):
+        settings = [(w.base, w.limit, w.match_id, w.mask, w.control) for w in program.probes[p].windows]
+        program.configure_probe(p, CTRL_COUNT | CTRL_TRACE | CTRL_BIT4, settings)
+
+    def request(tag, address, seed):
+        return {"cls": 0, "address": address, "tag": tag, "src": 0x30 + tag, "op": OP_READ, "length": 1, "qos": 2,
+                "user": 1, "seed": seed}
+
+    def response(tag, seed):
+        return {"cls": 1, "tag": tag, "src": 0x50 + tag, "status": 0, "last": 1, "user": 2, "seed": seed}
+
+    plain = 0x0000_4000_0000
+    flits = {}
+    for p in range(PROBES):
+        seed = 0x9000 + 0x100 * p
+        second = 0x0000_5800_0000 if p % 2 == 0 else plain + 0x40
+        flits[(p, 0)] = (request(0x11, plain, seed), None, False)
+        flits[(p, PAIR_GAP)] = (request(0x12, 0x0000_5000_0000, seed + 1), response(0x11, seed + 2), False)
+        flits[(p, 2 * PAIR_GAP)] = (request(0x13, second, seed + 3), response(0x12, seed + 4), False)
+        flits[(p, 2 * PAIR_GAP + 3)] = (None, response(0x13, seed + 5), False)
+    program.directed(2 * PAIR_GAP + 4, flits)
+    program.finish_trace(stop_intervals=False)
+    for p in range(PROBES):
+        program.digest(p)
+    for p in range(PROBES):
+        program.check_records(p)
 
 
 def case_freeze(windows):
