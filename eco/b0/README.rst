@@ -39,7 +39,9 @@ Use
 ``make b0-src`` copies the tree to ``build/b0/src``, applies the diffs, adds the new unit, generates the
 cases and links the copy's ``build`` to the project's. ``make b0-bench`` runs the bench there. The probe flow
 takes its RTL from that copy when ``REV=b0``. With ``--crc-probes 0`` the generator writes the a0 cases, apart
-from the CTRL read-back mask, and the b0 RTL runs them with the CRC off everywhere.
+from the CTRL read-back mask, and the b0 RTL runs them with the CRC off everywhere except in the trace case's
+full pairs. Those write CTRL bit 4 on every probe in both revisions, so that b0 checks the CRC of every probe
+and a0 checks that the bit changes nothing.
 
 Layout
 ======
