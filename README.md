@@ -207,7 +207,10 @@ or below. The a0 levels are not signed off.
 - The probe's own port budgets are the project's derivation from the top's, not the specification's.
 - The b0 top's mutant draw in s41 left two survivors, both in b0's CRC: 8 (`u_probe_0.u_crc.rec_crc[4]` inverted,
   ntm_response_crc.sv line 81) and 23 (`~rsp_record[4]` stuck at 0 in `u_probe_7.u_packer.rsp_crc`,
-  ntm_trace_packer.sv line 159). The check passes its bar, but no better test has been written for them yet.
+  ntm_trace_packer.sv line 159). The trace case's full pairs now catch both (30 of 30 and 20 of 20 on that draw).
+  They write CTRL bit 4 on every probe, where the other cases turn the CRC on in probes 1, 2, 5 and 6 only, and put
+  a full RSP record without payload beside a full REQ record with payload, the pair in which 23 drops the CRC. The
+  probe's draw is unchanged in both revisions, with 19 (20 in b0) and 107 left as above.
 - b9 was built by the probe flow of 696015a. The probe's Vt ECO changes since (hold rounds and scan flop swaps,
   dce9b06) and the setup ECO stage were not run on it, so a rebuild of b0 from the current flow can differ from b9.
 - The a0 top's clock ECO balanced to p25's views; p26's differ from them by 0.6 ps at most in register arrival and
