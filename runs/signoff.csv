@@ -1,18 +1,18 @@
 name,figure,value
 ntm_probe-a0,bench_tap_flits_per_cycle,2
 ntm_probe-a0,bench_trace_flits_per_cycle,1
-ntm_probe-a0,cell_area_um2,5241.73
+ntm_probe-a0,cell_area_um2,5281.26
 ntm_probe-a0,core_area_um2,16826.6
 ntm_probe-a0,die_area_um2,16922.5
 ntm_probe-a0,excepted_endpoints,0
 ntm_probe-a0,exceptions,4
-ntm_probe-a0,hold_slack_ns,0.001634
+ntm_probe-a0,hold_slack_ns,0.003529
 ntm_probe-a0,period_ns,0.9375
-ntm_probe-a0,power_mw,49.8996
-ntm_probe-a0,setup_slack_ns,0.011536
+ntm_probe-a0,power_mw,49.9018
+ntm_probe-a0,setup_slack_ns,0.01198
 ntm_probe-a0,synth_cells,28149
 ntm_probe-a0,timed_endpoints,27308
-ntm_probe-a0,wire_length_um,276167
+ntm_probe-a0,wire_length_um,276701
 ntm_probe-b0,bench_tap_flits_per_cycle,2
 ntm_probe-b0,bench_trace_flits_per_cycle,1
 ntm_probe-b0,cell_area_um2,5434.18

@@ -1,0 +1,91 @@
+Run p27: the a0 probe's slew pins, and sign-off again at both levels
+===================================================================
+
+Run p26 left 26 pins over the 320 ps slew limit at SS, all on net4155 (53 loads behind place4156, a BUFx5), at
+347.0 ps. A stronger driver meets the limit on the same wires, but none of the probe's ECO routes on the routed
+database converged (run record t32), so the fix goes in before the detailed route.
+
+Cause
+-----
+
+We read every signal net of p26 twice: in a global route of its ``5_1_grt`` database with global route
+parasitics, and on its detailed route with the extraction of ``5_route_pre_vt``. net4155 read 236.8 ps at global
+route and 346.3 ps routed, 1.46 times as much; its loads span 37 by 11 um.
+The placement estimate read 194.4 ps. On other nets of more than 16 loads the ratio lay between 0.93 and 1.30::
+
+    net       loads  global route  routed  ratio  driver
+    net4155      53      236.8      346.3   1.46   BUFx5_ASAP7_75t_L
+    net4519      78      178.0      232.0   1.30   BUFx10_ASAP7_75t_L
+    net4562      58      166.0      212.0   1.28   BUFx5_ASAP7_75t_L
+    net4602     104      234.7      265.0   1.13   BUFx5_ASAP7_75t_L
+
+The design repair at global route keeps the flow's slew margin of 20%, so it left every net under 256 ps there.
+70129ae makes the last design repair of ``global_route_setup.tcl`` keep 35% (``PROBE_GRT_SLEW_MARGIN``): a net
+that leaves global route at 208 ps reaches 304 ps at the worst ratio seen.
+
+Run
+---
+
+p27 is ``make probe-final REV=a0`` and the views at 0f345a8 (the flow of 70129ae), 6 threads, in p26's build
+folder with everything from ``5_1_grt`` on removed, so synthesis to CTS are p26's databases unchanged. The global
+route stage gave p26's figures up to the new repair, which found 134 nets over its target and added 229 buffers in
+130 of them (4 resized).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p26
+     - p27
+   * - setup at the end of global route
+     - -29.0 ps (TNS -640.9)
+     - -28.8 ps (TNS -308.7)
+   * - hold at the end of global route
+     - +10.4 ps
+     - +2.4 ps
+   * - detailed route
+     - 0 after 9 passes, 2,853 s
+     - 0 after 9 passes, 2,811 s
+   * - routed, before the Vt ECO
+     - setup -39.8 ps, hold +5.1 ps
+     - setup -32.5 ps, hold +4.4 ps
+   * - Vt ECO
+     - 424 cells, setup +11.5 ps
+     - 242 cells, setup +12.0 ps, hold +5.9 ps
+   * - setup ECO
+     - no change
+     - no change
+   * - noc_clk late mean at the registers (views)
+     - 259.0 ps SS, 172.8 ps FF
+     - 259.5 ps SS, 173.1 ps FF
+   * - worst slew at SS (sign-off)
+     - 347.0 ps, 26 pins over 320 ps
+     - 254.2 ps
+   * - utilization (``scripts/utilization.py``)
+     - 51.54%
+     - 51.77%
+   * - SLVT share (``scripts/vt_mix.py``)
+     - 6.8%
+     - 6.6%
+
+The detailed route went 14,167, 2,759, 2,324, 305, 94, 37, 13, 13 and 0. ``make check-scan REV=a0`` shifts the four
+chains (1,628, 1,629, 1,628 and 1,629 flops) with no mismatch.
+
+Sign-off
+--------
+
+s42 at 0f2690b (the trace case's full pairs in the bench) gives::
+
+    SIGNOFF PASS ntm_probe-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=49.902 period_ns=0.9375 setup_slack_ns=0.01198 hold_slack_ns=0.003529 timed_endpoints=27308
+
+IR drop 0.74% (VDD) and 0.63% (VSS). The mutant check left survivors 19 and 107 of the probe's draw, as before. A
+first start of s42 stopped itself at the electrical check on the pending row of the slew pins, which nothing fails
+under any more; the row went and the run was started again.
+
+The routed top t32 was read with p27's views by the sign-off command's slack and electrical groups alone
+(``--only slack,electrical``): setup +12.5 ps at SS and hold +3.7 ps at FF, the figures of s40 on p26's views, so the
+top's ECO steps were not run again. Its GDS was merged again with p27's (``do-gds``).
+
+Not run: the probe's ECO route, whose slew step stays in ``eco_setup.tcl``, off by default (7c53f83), and is not
+needed by p27.
