@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_WORK) NTM_PROBE_VIEWS=$(TOP_PROBE_VIEWS) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(REV) NTM_REVISION=$(REV) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-lanes top-eco-lane-vt top-final top-early \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-lanes top-eco-lane-vt top-eco-hold-vt top-final top-early \
 	top-clock-report top-congestion
 
 # The top needs the probe's abstract. A missing view stops here rather than in synthesis.
@@ -110,6 +110,28 @@ top-eco-lane-vt: top-eco-lanes
 			NTM_LANE_VT_SPEF=$(TOP_RESULTS)/5_route_lanes.spef && touch $(TOP_RESULTS)/5_route_lane_vt.done; fi
 	grep -E "FLW-09(37|40|97|98)" $(TOP_LOGS)/5_6_eco_lane_vt.log
 
+# Flat timing reads hold into the probes a few ps worse than the top's own timing through the probe's views (t32
+# with p27: -1.4 ps at FF at u_probe_6/u_tap.timestamp[0], launched by u_stage_6.ts_count[0] through one inverter
+# that is already RVT). Hold paths of the routed top under TOP_ECO_HOLD_MARGIN_VT ps take slower flavours where
+# setup keeps its margin, scan flops included, with no route (flow/common/eco_vt.tcl). The database before the
+# step stays as 5_route_lane_vt.odb, which b0's top starts from.
+TOP_ECO_HOLD_MARGIN_VT ?= 10
+top-eco-hold-vt: top-eco-lane-vt
+	cd $(TOP_RESULTS) && if [ ! -f 5_route_lane_vt.odb ] || [ 5_route_lane_vt.done -nt 5_route_lane_vt.odb ]; then \
+		cp 5_route.odb 5_route_lane_vt.odb && rm -f 6_* 5_route_hold_vt.done; fi
+	if [ ! -f $(TOP_RESULTS)/5_route_hold_vt.done ]; then \
+		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_lane_vt.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_lane_vt.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
+		> $(TOP_LOGS)/5_7_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_7_extract.log; exit 1; }; \
+		NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_lane_vt.spef NTM_ECO_RESULTS=$(TOP_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		NTM_ECO_STAGE=5_route_lane_vt NTM_ECO_SDC=$(TOP_RESULTS)/5_route.sdc NTM_ECO_OUT=5_route NTM_ECO_SETUP_MARGIN=10 \
+		NTM_ECO_MACRO_LIBS='$(TOP_PROBE_VIEWS)/ntm_probe_CORNER.lib' NTM_ECO_HOLD_MARGIN_VT=$(TOP_ECO_HOLD_MARGIN_VT) \
+		NTM_ECO_HOLD_FLOPS=1 NTM_ECO_DONT_USE='$(TOP_DONT_USE)' \
+		openroad -exit -no_init -no_splash -threads $(TOP_CORES) flow/common/eco_vt.tcl \
+		> $(TOP_LOGS)/5_7_eco_hold_vt.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_7_eco_hold_vt.log; exit 1; }; \
+		touch $(TOP_RESULTS)/5_route_hold_vt.done; fi
+	grep -E "^(Vt ECO|worst slack|tns)" $(TOP_LOGS)/5_7_eco_hold_vt.log
+
 # The GDS merges the routed probe's own. Without it the top stops at 6_final.odb.
 TOP_PROBE_GDS ?= $(TOP_PROBE_VIEWS)/6_final.gds
 ifeq ($(REV),b0)
@@ -124,13 +146,13 @@ ifeq ($(REV),b0)
 TOP_A0_RESULTS := $(TOP_WORK)/results/asap7/ntm_top/a0
 TOP_B0_COPIED := 1_2_yosys.v clock_period.txt 5_route.sdc
 top-final:
-	test -f $(TOP_A0_RESULTS)/5_route.odb || { echo "ntm_top b0 is taken from a0's routed top, which is missing"; exit 1; }
+	test -f $(TOP_A0_RESULTS)/5_route_lane_vt.odb || { echo "ntm_top b0 is taken from a0's routed top, which is missing"; exit 1; }
 	test -s $(TOP_PROBE_GDS) || { echo "ntm_top b0: no routed b0 probe GDS at $(TOP_PROBE_GDS)"; exit 1; }
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS)
 	for file in $(TOP_B0_COPIED); do \
 		cmp -s $(TOP_A0_RESULTS)/$$file $(TOP_RESULTS)/$$file || { cp $(TOP_A0_RESULTS)/$$file $(TOP_RESULTS)/ && rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route_eco.done; }; \
 	done
-	cmp -s $(TOP_A0_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb || { cp $(TOP_A0_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb && rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route_eco.done; }
+	cmp -s $(TOP_A0_RESULTS)/5_route_lane_vt.odb $(TOP_RESULTS)/5_route_pre_eco.odb || { cp $(TOP_A0_RESULTS)/5_route_lane_vt.odb $(TOP_RESULTS)/5_route_pre_eco.odb && rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route_eco.done; }
 	if [ ! -f $(TOP_RESULTS)/5_route_eco.done ]; then \
 		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_pre_eco.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_eco.spef \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
@@ -141,7 +163,7 @@ top-final:
 		touch $(TOP_RESULTS)/5_route_eco.done; fi
 	test -f $(TOP_RESULTS)/6_final.gds || { $(TOP_ORFS) do-finish && $(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) do-gds; }
 else
-top-final: top-eco-lane-vt
+top-final: top-eco-hold-vt
 ifneq ($(wildcard $(TOP_PROBE_GDS)),)
 	$(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) finish
 else

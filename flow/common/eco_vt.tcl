@@ -18,8 +18,9 @@ foreach corner {slow fast} tag {SS FF} {
       read_liberty -corner $corner $lib
     }
   }
+  # A macro view named with CORNER takes that corner's file (the probe's views at the top)
   foreach lib $::env(NTM_ECO_MACRO_LIBS) {
-    read_liberty -corner $corner $lib
+    read_liberty -corner $corner [string map [list CORNER $corner] $lib]
   }
 }
 
@@ -124,16 +125,33 @@ while {$round < 20} {
 # u_tap.req_valid_q, where the flow had read +5.1 ps. Each round takes the worst hold path to every endpoint under
 # NTM_ECO_HOLD_MARGIN_VT and gives the first data cell on it that has setup to spare the next slower flavour
 # (SLVT to LVT, LVT to RVT). A swap that takes setup through the cell under the setup margin is undone.
+#
+# With NTM_ECO_HOLD_FLOPS at 1 a scan flop may take a slower flavour too, and is kept only while every pin of it
+# keeps the setup margin, its data input included. The top's broadcast stage registers launch straight into the
+# probes' pins through one inverter that is already RVT, and flat timing of t32 with p27 read hold there 5 ps worse
+# than the top's own timing through the probe's view.
+set hold_flops [expr {[info exists ::env(NTM_ECO_HOLD_FLOPS)] && $::env(NTM_ECO_HOLD_FLOPS)}]
 proc slower_flavour {master} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> cell flavour]} {
     return ""
   }
   set next [dict get {SL L L R} $flavour]
   set lib_cells [get_lib_cells -quiet */${cell}_ASAP7_75t_$next]
-  if {[llength $lib_cells] == 0 || [get_property [lindex $lib_cells 0] dont_use]} {
+  if {[llength $lib_cells] == 0 || ([get_property [lindex $lib_cells 0] dont_use] && !($::hold_flops && [string match SDF* $cell]))} {
     return ""
   }
   return [lindex $lib_cells 0]
+}
+
+proc worst_pin_setup {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
 }
 
 set hold_margin $::env(NTM_ECO_HOLD_MARGIN_VT)
@@ -149,7 +167,8 @@ while {$hold_round < 10} {
       set pin [get_pins $name]
       set inst [get_cells -of_objects $pin]
       set master [get_property $inst ref_name]
-      if {[string match {SDF*} $master] || [string match {ICG*} $master]} {
+      set flop [string match {SDF*} $master]
+      if {($flop && !$hold_flops) || [string match {ICG*} $master]} {
         continue
       }
       set slower [slower_flavour $master]
@@ -157,7 +176,7 @@ while {$hold_round < 10} {
         continue
       }
       replace_cell $inst $slower
-      if {[get_property $pin slack_max] < $margin} {
+      if {[get_property $pin slack_max] < $margin || ($flop && [worst_pin_setup $inst] < $margin)} {
         replace_cell $inst [lindex [get_lib_cells */$master] 0]
         continue
       }
