@@ -110,12 +110,14 @@ top-eco-lane-vt: top-eco-lanes
 			NTM_LANE_VT_SPEF=$(TOP_RESULTS)/5_route_lanes.spef && touch $(TOP_RESULTS)/5_route_lane_vt.done; fi
 	grep -E "FLW-09(37|40|97|98)" $(TOP_LOGS)/5_6_eco_lane_vt.log
 
-# Flat timing reads hold into the probes a few ps worse than the top's own timing through the probe's views (t32
-# with p27: -1.4 ps at FF at u_probe_6/u_tap.timestamp[0], launched by u_stage_6.ts_count[0] through one inverter
-# that is already RVT). Hold paths of the routed top under TOP_ECO_HOLD_MARGIN_VT ps take slower flavours where
-# setup keeps its margin, scan flops included, with no route (flow/common/eco_vt.tcl). The database before the
-# step stays as 5_route_lane_vt.odb, which b0's top starts from.
+# Flat timing reads hold into the probes about 11 ps worse than the top's own timing through the probe's views,
+# which leave the probe's tree without OCV derate (t32 with p27: -1.4 ps at FF at u_probe_6/u_tap.timestamp[0],
+# launched by u_stage_6.ts_count[0] through one inverter that is already RVT, where the top read over +10 ps).
+# Hold paths of the routed top under TOP_ECO_HOLD_MARGIN_VT ps, or under TOP_ECO_HOLD_MARGIN_PROBE ps into a probe
+# pin, take slower flavours where setup keeps its margin, scan flops included, with no route
+# (flow/common/eco_vt.tcl). The database before the step stays as 5_route_lane_vt.odb, which b0's top starts from.
 TOP_ECO_HOLD_MARGIN_VT ?= 10
+TOP_ECO_HOLD_MARGIN_PROBE ?= 20
 top-eco-hold-vt: top-eco-lane-vt
 	cd $(TOP_RESULTS) && if [ ! -f 5_route_lane_vt.odb ] || [ 5_route_lane_vt.done -nt 5_route_lane_vt.odb ]; then \
 		cp 5_route.odb 5_route_lane_vt.odb && rm -f 6_* 5_route_hold_vt.done; fi
@@ -126,7 +128,7 @@ top-eco-hold-vt: top-eco-lane-vt
 		NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_lane_vt.spef NTM_ECO_RESULTS=$(TOP_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		NTM_ECO_STAGE=5_route_lane_vt NTM_ECO_SDC=$(TOP_RESULTS)/5_route.sdc NTM_ECO_OUT=5_route NTM_ECO_SETUP_MARGIN=10 \
 		NTM_ECO_MACRO_LIBS='$(TOP_PROBE_VIEWS)/ntm_probe_CORNER.lib' NTM_ECO_HOLD_MARGIN_VT=$(TOP_ECO_HOLD_MARGIN_VT) \
-		NTM_ECO_HOLD_FLOPS=1 NTM_ECO_DONT_USE='$(TOP_DONT_USE)' \
+		NTM_ECO_HOLD_MARGIN_MACRO=$(TOP_ECO_HOLD_MARGIN_PROBE) NTM_ECO_HOLD_FLOPS=1 NTM_ECO_DONT_USE='$(TOP_DONT_USE)' \
 		openroad -exit -no_init -no_splash -threads $(TOP_CORES) flow/common/eco_vt.tcl \
 		> $(TOP_LOGS)/5_7_eco_hold_vt.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_7_eco_hold_vt.log; exit 1; }; \
 		touch $(TOP_RESULTS)/5_route_hold_vt.done; fi

@@ -154,14 +154,32 @@ proc worst_pin_setup {inst} {
   return $worst
 }
 
+# Paths into a macro's pins take NTM_ECO_HOLD_MARGIN_MACRO when it is set. At the top the probe's view carries
+# its clock tree without the 5% OCV derate that flat timing puts on it, so flat hold into the probes reads about
+# 11 ps worse there (t32 with p27: the top read at least +10 ps where flat timing read -1.4 ps).
 set hold_margin $::env(NTM_ECO_HOLD_MARGIN_VT)
+set macro_margin [expr {[info exists ::env(NTM_ECO_HOLD_MARGIN_MACRO)] ? $::env(NTM_ECO_HOLD_MARGIN_MACRO) : $hold_margin}]
+proc hold_wanted {path} {
+  set endpoint [get_property $path endpoint]
+  set margin $::hold_margin
+  if {[get_property $endpoint is_port] == 0
+      && ![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $endpoint] ref_name]]} {
+    set margin $::macro_margin
+  }
+  return [expr {[get_property $path slack] < $margin}]
+}
 set hold_round 0
 while {$hold_round < 10} {
   incr hold_round
   set changed 0
   # Paths are read whole before any swap, since a swap leaves the timer's paths stale
-  set candidates [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
-    -endpoint_path_count 1] { lmap pin [data_drivers $path] { get_full_name $pin } }]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {max($hold_margin, $macro_margin)}] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[hold_wanted $path]} {
+      lappend candidates [lmap pin [data_drivers $path] { get_full_name $pin }]
+    }
+  }
   foreach names $candidates {
     foreach name $names {
       set pin [get_pins $name]
