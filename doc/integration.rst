@@ -240,7 +240,7 @@ and chain 35 its fabric_clk flops, so no chain mixes clocks.
      - flops
    * - 0 to 31
      - noc_clk
-     - 1,628 or 1,629 each in a0 (p26), 1,665 or 1,666 in b0 (b9)
+     - 1,628 or 1,629 each in a0 (p27), 1,665 or 1,666 in b0 (b9)
    * - 32, 33, 34
      - noc_clk
      - 1,083, 1,083, 1,084 (t32)
@@ -332,7 +332,7 @@ Hand-off timing
 ===============
 
 We read every hand-off SDC on the routed netlist of its level with its corner's SPEF in OpenSTA (``make handoff``):
-the probes of runs p26 (a0) and b9 (b0), and the tops of runs t32 and t33 with their own revision's probe views.
+the probes of runs p27 (a0) and b9 (b0), and the tops of runs t32 and t33 with their own revision's probe views.
 Every file reads; OpenSTA's check_setup names only the six asynchronous inputs (noc_rst_n, fabric_rst_n and
 xtrig_in), which the SDC times by set_max_delay, and in the shift mode the registers behind clock gates. The worst
 slacks are below (the shift figures leave out the registers behind clock gates, as above).
@@ -350,73 +350,73 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - a0
      - func
      - SS
-     - +11.5 ps
-     - -92.5 ps
+     - +12.2 ps
+     - +23.9 ps
    * - ntm_probe
      - a0
      - func
      - TT
-     - +173.1 ps
-     - -46.4 ps
+     - +230.5 ps
+     - +16.3 ps
    * - ntm_probe
      - a0
      - func
      - FF
-     - +248.5 ps
-     - -23.7 ps
+     - +289.8 ps
+     - +6.3 ps
    * - ntm_probe
      - a0
      - shift
      - SS
-     - +9,074.1 ps
-     - -92.5 ps
+     - +9,074.7 ps
+     - +23.9 ps
    * - ntm_probe
      - a0
      - shift
      - TT
-     - +9,235.6 ps
-     - -46.4 ps
+     - +9,293.0 ps
+     - +16.3 ps
    * - ntm_probe
      - a0
      - shift
      - FF
-     - +9,311.0 ps
-     - -23.7 ps
+     - +9,352.3 ps
+     - +6.3 ps
    * - ntm_probe
      - b0
      - func
      - SS
-     - +11.0 ps
-     - -15.6 ps
+     - +11.4 ps
+     - +25.0 ps
    * - ntm_probe
      - b0
      - func
      - TT
      - +215.7 ps
-     - +4.1 ps
+     - +14.1 ps
    * - ntm_probe
      - b0
      - func
      - FF
-     - +291.6 ps
+     - +272.8 ps
      - +4.0 ps
    * - ntm_probe
      - b0
      - shift
      - SS
-     - +9,073.5 ps
-     - -15.6 ps
+     - +9,073.9 ps
+     - +27.7 ps
    * - ntm_probe
      - b0
      - shift
      - TT
      - +9,278.2 ps
-     - +4.1 ps
+     - +14.1 ps
    * - ntm_probe
      - b0
      - shift
      - FF
-     - +9,354.1 ps
+     - +9,335.3 ps
      - +4.0 ps
    * - ntm_top
      - a0
@@ -435,12 +435,12 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - func
      - FF
      - +257.7 ps
-     - +3.7 ps
+     - +3.8 ps
    * - ntm_top
      - a0
      - shift
      - SS
-     - +696.4 ps
+     - +696.3 ps
      - +38.0 ps
    * - ntm_top
      - a0
@@ -453,7 +453,7 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - shift
      - FF
      - +812.9 ps
-     - +10.6 ps
+     - +9.9 ps
    * - ntm_top
      - b0
      - func
@@ -464,19 +464,19 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - b0
      - func
      - TT
-     - +163.6 ps
+     - +163.7 ps
      - +22.2 ps
    * - ntm_top
      - b0
      - func
      - FF
-     - +256.8 ps
+     - +256.9 ps
      - +8.1 ps
    * - ntm_top
      - b0
      - shift
      - SS
-     - +696.8 ps
+     - +696.7 ps
      - +38.0 ps
    * - ntm_top
      - b0
@@ -491,11 +491,8 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - +813.1 ps
      - +13.3 ps
 
-The tops' port paths pass at every corner. The probes' stand-alone SDCs miss hold at the tap inputs (a0 by 92.5 ps
-at SS, at u_tap.req_class_q[1]; b0 by 15.6 ps): they keep the mode SDC's BUFx2 driving cell on the noc_clk port, which
-puts 91.6 ps at SS into the probe's tree, while the input delays count from the stated arrival without it. Taken out
-of the report's own figures, that cell's delay leaves the a0 path at about -0.9 ps. The probes' own sign-off, which counts from the routed arrival, passes
-these paths. The probe's SDC is to be written without a driving cell on its clock port, as its timing views are.
+Every file passes at every corner. The clock ports carry no driving cell, while the other inputs keep the mode's
+BUFx2, because the port delays count from the register arrival after the clock pin.
 
 Open items
 ==========

@@ -110,9 +110,9 @@ top-eco-lane-vt: top-eco-lanes
 			NTM_LANE_VT_SPEF=$(TOP_RESULTS)/5_route_lanes.spef && touch $(TOP_RESULTS)/5_route_lane_vt.done; fi
 	grep -E "FLW-09(37|40|97|98)" $(TOP_LOGS)/5_6_eco_lane_vt.log
 
-# Flat timing reads hold into the probes about 11 ps worse than the top's own timing through the probe's views,
-# which leave the probe's tree without OCV derate (t32 with p27: -1.4 ps at FF at u_probe_6/u_tap.timestamp[0],
-# launched by u_stage_6.ts_count[0] through one inverter that is already RVT, where the top read over +10 ps).
+# Flat timing reads hold into the probes at least 11 ps worse than the top's own timing through the probe's views
+# (t32 with p27: -1.4 ps at FF at u_probe_6/u_tap.timestamp[0], launched by u_stage_6.ts_count[0] through one
+# inverter that is already RVT, where the top read over +10 ps).
 # Hold paths of the routed top under TOP_ECO_HOLD_MARGIN_VT ps, or under TOP_ECO_HOLD_MARGIN_PROBE ps into a probe
 # pin, take slower flavours where setup keeps its margin, scan flops included, with no route
 # (flow/common/eco_vt.tcl). The database before the step stays as 5_route_lane_vt.odb, which b0's top starts from.

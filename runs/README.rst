@@ -938,6 +938,76 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 0; no drc marker, no LVS short
      - power 411.3 mW; IR drop 1.05%; mutant survivors 8 and 23 (b0's CRC); flat timing PASS at SS and FF (skew 66.7 and 63.1 ps)
+   * - p27
+     - 0f345a8 (70129ae: 35% slew margin in the last design repair at global route), from p26's CTS database, 6 threads
+     - ntm_probe a0
+     - final, GDS, views
+     - +12.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - -28.8 at global route (229 buffers in 130 nets of the slew margin), -32.5 routed, +12.0 after the Vt ECO (242 cells); worst slew at SS 254.2 ps; utilization 51.77%
+   * - s42
+     - 0f2690b, p27's build
+     - ntm_probe a0
+     - whole sign-off run: SIGNOFF PASS, 28 checks
+     - +12.0
+     - 0
+     - +3.5
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 49.9 mW; IR drop 0.74%; a first start stopped itself on the pending row of the slew pins
+   * - s43
+     - 0f2690b, t32's build with p27's views and GDS
+     - ntm_top a0
+     - whole sign-off run: SIGNOFF PASS, 29 checks
+     - +12.5
+     - 0
+     - +3.7
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 408.1 mW; IR drop 1.04%; flat timing on its netlists PASS at SS, FAIL at FF (hold -1.4 ps at u_probe_6/u_tap.timestamp[0]); superseded by s47 on t34
+   * - s44
+     - d7b763c, from the patched copy, t33's build
+     - ntm_top b0
+     - whole sign-off run: SIGNOFF FAIL, 27 passed; failed: levels
+     - +11.4
+     - 0
+     - +8.1
+     - 0
+     - 0; no drc marker, no LVS short
+     - the copy held the pending row of the a0 top's levels, which nothing failed under; mutants 30 of 30 and 20 of 20 with the trace case's full pairs; superseded by s48
+   * - s45
+     - 1cd0c8c's patched copy, b9's build
+     - ntm_probe b0
+     - whole sign-off run: SIGNOFF PASS, 28 checks
+     - +11.0
+     - 0
+     - +4.0
+     - 0
+     - 0; no drc marker, no LVS short
+     - the trace case's full pairs in the bench; written to build/signoff/ntm_probe-b0-s45, so that s39's stood for the b0 top's levels check meanwhile
+   * - s46
+     - 1cd0c8c's patched copy, t33's build
+     - ntm_top b0
+     - whole sign-off run: SIGNOFF PASS, 28 checks
+     - +11.4
+     - 0
+     - +8.1
+     - 0
+     - 0; no drc marker, no LVS short
+     - run with ntm_top.toml in place of ntm_top_b0.toml, so without b0's frozen table; superseded by s48
+   * - t34
+     - 5cf760c, t32's route with the hold Vt step (top-eco-hold-vt), p27's views and GDS
+     - ntm_top a0
+     - final, GDS
+     - +12.4 (step's own reading)
+     - 0
+     - +10.9 (step's own reading)
+     - 0
+     - 0 (no wire changed)
+     - 944 cells to RVT (610 scan flops, 334 BUFx2), hold margin 10 ps, 20 ps into probe pins; flat timing on its netlist: hold +4.2 ps at FF
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
@@ -946,4 +1016,4 @@ Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_cloc
 ``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
 (t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
 end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26), ``t27_top.rst`` (t27, s34, t28, s35 and t29),
-``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33, s38 to s41).
+``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33, s38 to s41), ``p27_probe.rst`` (p27, t34, s42 to s48).

@@ -85,7 +85,41 @@ under any more; the row went and the run was started again.
 
 The routed top t32 was read with p27's views by the sign-off command's slack and electrical groups alone
 (``--only slack,electrical``): setup +12.5 ps at SS and hold +3.7 ps at FF, the figures of s40 on p26's views, so the
-top's ECO steps were not run again. Its GDS was merged again with p27's (``do-gds``).
+top's clock ECO and lane steps were not run again. Its GDS was merged again with p27's (``do-gds``), and s43 gave
+``SIGNOFF PASS ntm_top-a0: 29 passed`` (setup +12.5 ps, hold +3.7 ps, power 408.1 mW, IR drop 1.04%).
+
+Flat timing on s43's and s42's netlists passed at SS (setup +11.8 ps, hold +24.5 ps, skew 84.1 ps) and failed at
+FF::
+
+    u_probe_6/u_tap.timestamp[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  421.53  420.15   -1.39 (VIOLATED)
+    u_probe_5/u_tap.timestamp[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  424.81  423.74   -1.06 (VIOLATED)
+    u_probe_1/u_tap.timestamp[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  420.30  419.96   -0.34 (VIOLATED)
+
+With p26 the same path had read +0.8 ps. It runs from u_stage_6.ts_count[0] (SDFHx1, LVT, clock-to-output 29.8
+ps) through _2084_ (INVx1, already RVT) and the probe's input812 (BUFx2) to the tap register. The top's own
+timing, through the probe's view, read these paths above +10 ps (the step below left them alone at a 10 ps
+margin), so flat timing reads them at least 11 ps worse. The probe's tree from its pin to that register is about
+170 ps at FF; where the view and the flat netlist part by those 11 ps was not traced.
+
+Top t34: hold Vt step
+---------------------
+
+``top-eco-hold-vt`` (5cf760c) runs ``flow/common/eco_vt.tcl`` on the routed top after the lane Vt step, with no
+route: hold paths under 10 ps, and under 20 ps into a probe's pin, take the next slower flavour on the first data
+cell that keeps 30 ps of setup, scan flops included (``NTM_ECO_HOLD_FLOPS``), and a flop stays swapped only while
+every pin of it keeps the 10 ps setup margin. A first run with 10 ps everywhere swapped 3 flops, hold +3.7 to
++10.1 ps, and left the flat paths alone, so the margin into probe pins went to 20 ps. On t32's route with p27's
+views::
+
+    Vt ECO hold round 1: 938 swaps, worst hold 10.9 ps, worst setup 12.4 ps
+    Vt ECO hold round 2: 6 swaps, worst hold 10.9 ps, worst setup -1729.3 ps
+    Vt ECO: 944 cells swapped
+
+The setup figure of round 2 is the session's own: read again from the written database, setup is +12.4 ps and
+hold +10.9 ps. 610 scan flops (290 of them the stage registers' ts_count bits) and 334 BUFx2 went from LVT to RVT.
+Flat timing on a netlist written from that database, with s43's and s42's parasitics, passed at FF (hold +4.2 ps)
+and SS (setup +11.8 ps). The step changes no clock cell, so the insertion delays stand. b0's top starts from a0's
+database before the step (``5_route_lane_vt.odb``), which is the one t33 was built from.
 
 Not run: the probe's ECO route, whose slew step stays in ``eco_setup.tcl``, off by default (7c53f83), and is not
 needed by p27.

@@ -29,19 +29,19 @@ ntm_probe-b0,timed_endpoints,27900
 ntm_probe-b0,wire_length_um,285329
 ntm_top-a0,bench_tap_flits_per_cycle,2
 ntm_top-a0,bench_trace_flits_per_cycle,1
-ntm_top-a0,cell_area_um2,5146.94
+ntm_top-a0,cell_area_um2,5228.81
 ntm_top-a0,core_area_um2,154917
 ntm_top-a0,die_area_um2,154917
 ntm_top-a0,excepted_endpoints,476
 ntm_top-a0,exceptions,12
-ntm_top-a0,hold_slack_ns,0.012373
+ntm_top-a0,hold_slack_ns,0.003746
 ntm_top-a0,max_delays_ns,0.9375
 ntm_top-a0,period_ns,0.9375
-ntm_top-a0,power_mw,407.076
-ntm_top-a0,setup_slack_ns,0.052336
+ntm_top-a0,power_mw,408.074
+ntm_top-a0,setup_slack_ns,0.012457
 ntm_top-a0,synth_cells,9317
 ntm_top-a0,timed_endpoints,25774
-ntm_top-a0,wire_length_um,949212
+ntm_top-a0,wire_length_um,950212
 ntm_top-b0,bench_tap_flits_per_cycle,2
 ntm_top-b0,bench_trace_flits_per_cycle,1
 ntm_top-b0,cell_area_um2,5241.16

@@ -154,9 +154,9 @@ proc worst_pin_setup {inst} {
   return $worst
 }
 
-# Paths into a macro's pins take NTM_ECO_HOLD_MARGIN_MACRO when it is set. At the top the probe's view carries
-# its clock tree without the 5% OCV derate that flat timing puts on it, so flat hold into the probes reads about
-# 11 ps worse there (t32 with p27: the top read at least +10 ps where flat timing read -1.4 ps).
+# Paths into a macro's pins take NTM_ECO_HOLD_MARGIN_MACRO when it is set. Flat timing reads hold into the probes
+# at least 11 ps worse than the top does through the probe's view (t32 with p27: over +10 ps at the top, -1.4 ps
+# flat).
 set hold_margin $::env(NTM_ECO_HOLD_MARGIN_VT)
 set macro_margin [expr {[info exists ::env(NTM_ECO_HOLD_MARGIN_MACRO)] ? $::env(NTM_ECO_HOLD_MARGIN_MACRO) : $hold_margin}]
 proc hold_wanted {path} {
