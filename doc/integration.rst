@@ -116,7 +116,8 @@ delay, so that the budgets hold on the chip as they do in sign-off.
 
 The insertion delays are the specification's ("Levels, clocks and modes"): the mean arrival at the top's own
 registers of the routed tops of runs t32 (a0) and t33 (b0), with their own extracted parasitics and the routed
-probe views, midway between early and late. Both revisions give the same figures within 0.1 ps. The hand-off SDC
+probe views, midway between early and late. Both revisions give the same figures within 0.1 ps. The a0 top of the
+hand-off (t34) differs from t32 only in the threshold flavour of data cells. The hand-off SDC
 resolves every budget against them (at the probe, less its revision's spine), and its header says so. The top's
 noc_clk port registers lie within 29.2 ps of the mean at SS and the fabric_clk port registers within 3.6 ps.
 
@@ -243,16 +244,16 @@ and chain 35 its fabric_clk flops, so no chain mixes clocks.
      - 1,628 or 1,629 each in a0 (p27), 1,665 or 1,666 in b0 (b9)
    * - 32, 33, 34
      - noc_clk
-     - 1,083, 1,083, 1,084 (t32)
+     - 1,083, 1,083, 1,084 (t34)
    * - 35
      - fabric_clk
-     - 138 (t32)
+     - 138 (t34)
 
 In the shift mode scan_en and test_mode are 1 and both clocks run at 10 ns (100 MHz) on their own pins. In the
 func mode both are 0. scan_en is also the test enable of every clock gate. test_mode belongs to the scan port
 set of both levels but reaches no logic in either revision. The SDFH cell has only an inverted output, so each
 chain inverts once for every flop and inverter it passes: the pattern generator takes the parity of each chain
-from the netlist. Every chain shifts without a mismatch on the routed tops t32 and t33 with their own revision's
+from the netlist. Every chain shifts without a mismatch on the routed tops t34 and t33 with their own revision's
 routed probe in each instance (``make check-scan-top``).
 
 OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so with the shift SDC it leaves
@@ -282,19 +283,19 @@ at 3 mW. The top's figure holds the eight probes, each loaded with its own revis
      - 49.9 mW
      - 0.74%
      - 1.5%
-     - s38c on p26
+     - s42 on p27
    * - ntm_top
      - a0
-     - not yet read
-     -
+     - 408.1 mW
+     - 1.04%
      - 1.5%
-     - s40 on t32
+     - s47 on t34
    * - ntm_probe
      - b0
      - 50.3 mW
      - 0.53%
      - 1.5%
-     - s39 on b9
+     - s39 and s45 on b9
    * - ntm_top
      - b0
      - 411.3 mW
@@ -302,7 +303,7 @@ at 3 mW. The top's figure holds the eight probes, each loaded with its own revis
      - 1.5%
      - s41 on t33
 
-For b0 the two levels add to 1.58% on the worse rail, against 3%.
+The two levels add to 1.78% in a0 and 1.58% in b0 on the worse rail, against 3%.
 
 Revision b0
 ===========
@@ -332,7 +333,7 @@ Hand-off timing
 ===============
 
 We read every hand-off SDC on the routed netlist of its level with its corner's SPEF in OpenSTA (``make handoff``):
-the probes of runs p27 (a0) and b9 (b0), and the tops of runs t32 and t33 with their own revision's probe views.
+the probes of runs p27 (a0) and b9 (b0), and the tops of runs t34 and t33 with their own revision's probe views.
 Every file reads; OpenSTA's check_setup names only the six asynchronous inputs (noc_rst_n, fabric_rst_n and
 xtrig_in), which the SDC times by set_max_delay, and in the shift mode the registers behind clock gates. The worst
 slacks are below (the shift figures leave out the registers behind clock gates, as above).
@@ -428,14 +429,14 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - a0
      - func
      - TT
-     - +164.6 ps
+     - +164.5 ps
      - +21.7 ps
    * - ntm_top
      - a0
      - func
      - FF
-     - +257.7 ps
-     - +3.8 ps
+     - +257.6 ps
+     - +10.9 ps
    * - ntm_top
      - a0
      - shift
@@ -447,13 +448,13 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - shift
      - TT
      - +771.9 ps
-     - +22.2 ps
+     - +22.3 ps
    * - ntm_top
      - a0
      - shift
      - FF
      - +812.9 ps
-     - +9.9 ps
+     - +13.4 ps
    * - ntm_top
      - b0
      - func
@@ -497,7 +498,8 @@ BUFx2, because the port delays count from the register arrival after the clock p
 Open items
 ==========
 
-- The a0 probe (run p26) has 26 pins over the 320 ps slew limit at SS, all on one net of 54 loads behind a BUFx5, so
-  neither the a0 probe nor the a0 top is signed off. Both b0 levels are signed off (runs s39 and s41).
-- The a0 probe's utilization is 51.54%, over its 51% target.
+- The a0 probe's utilization is 51.77% (run p27), over its 51% target.
+- Flat timing reads hold into the probes at least 11 ps worse than the top's own timing through the probe's views.
+  The a0 top keeps 20 ps of hold margin into the probes' pins for it (run t34); b0's top passes flat at +2.6 ps at
+  FF without that step.
 - The SRAM views are typical only and carry 10% of derate, so timing and power that rest on them are estimates.

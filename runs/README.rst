@@ -999,7 +999,7 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0; no drc marker, no LVS short
      - run with ntm_top.toml in place of ntm_top_b0.toml, so without b0's frozen table; superseded by s48
    * - t34
-     - 5cf760c, t32's route with the hold Vt step (top-eco-hold-vt), p27's views and GDS
+     - 4a2ef21, t32's route with the hold Vt step (top-eco-hold-vt), p27's views and GDS
      - ntm_top a0
      - final, GDS
      - +12.4 (step's own reading)

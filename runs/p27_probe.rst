@@ -104,7 +104,7 @@ margin), so flat timing reads them at least 11 ps worse. The probe's tree from i
 Top t34: hold Vt step
 ---------------------
 
-``top-eco-hold-vt`` (5cf760c) runs ``flow/common/eco_vt.tcl`` on the routed top after the lane Vt step, with no
+``top-eco-hold-vt`` (4a2ef21) runs ``flow/common/eco_vt.tcl`` on the routed top after the lane Vt step, with no
 route: hold paths under 10 ps, and under 20 ps into a probe's pin, take the next slower flavour on the first data
 cell that keeps 30 ps of setup, scan flops included (``NTM_ECO_HOLD_FLOPS``), and a flop stays swapped only while
 every pin of it keeps the 10 ps setup margin. A first run with 10 ps everywhere swapped 3 flops, hold +3.7 to

@@ -34,11 +34,11 @@ ntm_top-a0,core_area_um2,154917
 ntm_top-a0,die_area_um2,154917
 ntm_top-a0,excepted_endpoints,476
 ntm_top-a0,exceptions,12
-ntm_top-a0,hold_slack_ns,0.003746
+ntm_top-a0,hold_slack_ns,0.010931
 ntm_top-a0,max_delays_ns,0.9375
 ntm_top-a0,period_ns,0.9375
-ntm_top-a0,power_mw,408.074
-ntm_top-a0,setup_slack_ns,0.012457
+ntm_top-a0,power_mw,408.047
+ntm_top-a0,setup_slack_ns,0.012378
 ntm_top-a0,synth_cells,9317
 ntm_top-a0,timed_endpoints,25774
 ntm_top-a0,wire_length_um,950212

@@ -25,15 +25,16 @@ Figures are from the runs named, recorded in [runs/](runs/README.rst). The sign-
 are in [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`). The figures of this table come from
 these commits and runs:
 
-- Probes: p26 (a0; c9d3246's RTL, ff931c5 to detailed route, the Vt ECO of dce9b06, the setup ECO of 7c53f83,
-  which changed nothing) and b9 (b0; 696015a), built from clean worktrees on a new build machine, put to sign-off in
-  s38c (a0) and s39 (b0). Rows that name p21, b5 and
-  their rebuilds keep those runs' figures.
-- Top: t32 (a0; f01c8a0 to the lane step, 1230101 for the lane Vt step) and t33 (b0's top: t32's routed top balanced
-  again to b9's views), put to sign-off in s40 and s41, read by flat timing with the probes' sign-off netlists, and
-  measured for insertion delay on their final databases (run record t32). Rows that name earlier runs (t17, t21,
-  t25, t30, t31) keep those runs' figures. Mutant and coverage figures of the top are from t17's whole run (sources
-  of 18ecced); s34, s35 and s41 passed both checks again.
+- Probes: p27 (a0; c9d3246's RTL, p26's stages to the tree, then 70129ae's global route with 35% slew margin, the
+  detailed route and the Vt ECO) and b9 (b0; 696015a), built from clean worktrees on a new build machine, put to
+  sign-off in s42 (a0) and s39 and s45 (b0, s45 with the trace case's full pairs in the bench). Rows that name p21,
+  b5 and their rebuilds keep those runs' figures.
+- Top: t34 (a0: t32's route, f01c8a0 to the lane step and 1230101 for the lane Vt step, then 4a2ef21's hold Vt
+  step on p27's views, with p27's GDS) and t33 (b0's top: t32's routed top before the hold Vt step, balanced again to
+  b9's views), put to sign-off in s47 and s48, read by flat timing with the probes' sign-off netlists, and measured
+  for insertion delay on t32 and t33 (run record t32; the hold Vt step changes no clock cell). Rows that name
+  earlier runs (t17, t21, t25, t30, t31) keep those runs' figures. Mutant and coverage figures of the top are from
+  t17's whole run (sources of 18ecced); s34, s35, s41, s47 and s48 passed both checks again.
 - Misses are listed in [signoff/pending](signoff/pending).
 
 | target | specification | measured | run |
@@ -44,39 +45,40 @@ these commits and runs:
 | coverage | 90% of lines and branches | 100% of lines (1,026) and 99.461% of branches (369 of 371), with four points listed as left out | t17 sign-off |
 | trigger to freeze | 8 noc_clk cycles | last RAM write in T8 at the latest, 72 freezes | `make freeze-ram` |
 | window statistics | exact against a cycle model | 15,469 binned results, carries, saturation, wraps and clears | `make histogram-stats` |
-| probe size | about 24,000 cells | a0 28,149 cells, b0 29,783, at WINDOWS 2, flat | p26; b9 synthesis |
+| probe size | about 24,000 cells | a0 28,149 cells, b0 29,783, at WINDOWS 2, flat | p27; b9 synthesis |
 | probe outline (frozen) | die_area_um2 at most 16,923 | die 177.552 x 95.31 um (16,922 um2), core 177.552 x 94.77 um, in both revisions | p11, kept since; b5 |
 | probe timing after CTS, SS, OCV, scan | within 5% of 937.5 ps (-47 ps) | setup +0.4 ps, hold +9.2 ps (4,014 hold buffers) | p21 |
-| probe routed, sign-off timing | setup at SS, hold at SS and FF, with OCV | a0: setup +11.5 ps after the Vt ECO, hold +1.6 ps; b0: setup +11.0 ps, hold +4.0 ps | s38c on p26; s39 on b9 |
-| probe routing | no marker | 0 in both revisions | p26, b9; s38c, s39 |
-| probe utilization | 51% routed (a0), at most 56% (b0) | a0 51.54% (over, listed in pending), b0 52.68%, taps, tree and hold buffers counted (p21: 50.83%) | p26; b9, `scripts/utilization.py` |
+| probe routed, sign-off timing | setup at SS, hold at SS and FF, with OCV | a0: setup +12.0 ps after the Vt ECO, hold +3.5 ps, worst slew 254.2 ps at SS against 320 ps; b0: setup +11.0 ps, hold +4.0 ps | s42 on p27; s39 and s45 on b9 |
+| probe routing | no marker | 0 in both revisions | p27, b9; s42, s45 |
+| probe utilization | 51% routed (a0), at most 56% (b0) | a0 51.77% (over, listed in pending), b0 52.68%, taps, tree and hold buffers counted (p26: 51.54%, p21: 50.83%) | p27; b9, `scripts/utilization.py` |
 | noc_clk skew in the probe | 5% of the period at port registers | port skew 19.7 ps against 46.9 ps; clock skew 56.9 ps; clock pin slew 23.5 ps at TT against 60 ps | p21, sign-off |
-| scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p26; b9; t32 and t33 with their probes, `make check-scan-top` |
-| probe power and IR drop | 1.5% per level | a0 49.9 mW, b0 50.3 mW; IR drop 0.64% (VDD) and 0.57% (VSS) in a0 | s38c; s39; p21 |
-| SLVT share | at most 35% of cells | probe a0 6.8%, b0 5.9%, top 5.0% (a0 and b0) | p26; b9; t32, t33, `scripts/vt_mix.py` |
-| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins (5,922 shapes) identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b9 against p26; t33 against t32, `compare_revisions.py` |
+| scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p27; b9; t32 with p27 and t33 with b9, `make check-scan-top` |
+| probe power and IR drop | 1.5% per level | a0 49.9 mW, b0 50.3 mW; IR drop 0.74% (VDD) and 0.63% (VSS) in a0, 0.53% in b0 | s42; s39 |
+| SLVT share | at most 35% of cells | probe a0 6.6%, b0 5.9%, top 5.0% (a0 and b0) | p27; b9; t34, t33, `scripts/vt_mix.py` |
+| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins (5,922 shapes) identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b9 against p27; t33 against t34, `compare_revisions.py` |
 | top size (own logic) | about 12,000 cells | 8,095 cells in the top region after placement, with port buffers, 2,760 lane repeaters and 996 head buffers in the bands and channels | t17, `scripts/channels.py` |
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
 | noc_clk and fabric_clk insertion delay (register arrival) | stated for integration | noc_clk 573.0 ps at SS, 462.0 at TT and 403.5 at FF at the top's own registers, the same in both revisions within 0.1 ps, of which the spine to the probes' pins 347.8, 282.5 and 247.8 ps (a0) and 338.0, 275.9 and 243.0 ps (b0); fabric_clk 141.6, 103.3 and 83.4 ps | t32, t33, extracted, `make top-clock-report` |
 | top global route | no overflow | 0, with 14,832 tap pads and 219 head relays; setup +65.0 ps and hold +4.8 ps after its repair (t30: +71.0 and +5.0) | t32 |
-| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0; sign-off of t33 (s41) and of p26 (s38c): no rule violation, drc marker or LVS short; s40 on t32: routing and LVS passed, drc not read by this stop | t32, t33; s40, s41 |
-| top routed timing | setup at SS, hold at SS and FF | b0 (t33): setup +11.4 ps, hold +8.1 ps, no pin over the slew limit, power 411.3 mW. a0 (t32): s40's timing, parasitics and electrical groups passed (setup +12.5 ps at SS, hold +3.7 ps at FF, no pin over the slew limit, power and IR drop passed); the run had not ended at this stop. Before: s37 on t31, setup +52.3 ps, hold +12.4 ps, 3 scan enable pins at 320.4 ps | s40 on t32; s41 on t33 |
-| top IR drop | 1.5% per level | VSS 1.04%, VDD 0.95% | t17, sign-off |
-| noc_clk skew across the hierarchy | 100 ps | b0 (t33 with s41's and s39's netlists): skew 66.7 ps at SS and 63.1 ps at FF over 56,586 register pins; flat setup +11.4 ps at SS and +256.8 at FF, hold +24.4 ps at SS and +2.6 at FF: PASS at both corners. a0 (t32 with s40's and s38c's netlists): skew 82.4 ps at SS and 77.9 ps at FF over 55,394 register pins; flat setup +9.9 ps at SS and +257.7 at FF, hold +23.1 ps at SS and +0.8 at FF: PASS at both corners | t32 and t33 with their sign-off netlists, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF OPEN (27 passed; open: electrical, 26 slew pins on one net); probe b0: SIGNOFF PASS (28 checks); top a0: s40 had passed 20 checks (routing, LVS, timing and electrical among them) and not ended at this stop, its levels check open with the probe's; top b0: SIGNOFF PASS (29 checks) | s38c; s39; s40; s41; [signoff/pending](signoff/pending) |
+| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0; the hold Vt step routes nothing; sign-off of t34 (s47), t33 (s48) and p27 (s42): no rule violation, drc marker or LVS short | t32, t33, t34; s42, s47, s48 |
+| top routed timing | setup at SS, hold at SS and FF | a0 (t34): setup +12.4 ps, hold +10.9 ps, no pin over the slew limit, power 408.1 mW (t32 before the hold Vt step, s43: +12.5 and +3.7 ps). b0 (t33): setup +11.4 ps, hold +8.1 ps, no pin over the slew limit, power 411.3 mW | s47 on t34; s48 on t33 |
+| top IR drop | 1.5% per level | a0 1.04% (VSS) and 0.95% (VDD); b0 1.05% | s47; s41 |
+| noc_clk skew across the hierarchy | 100 ps | a0 (t34 with s47's and s42's netlists): skew 84.1 ps at SS and 77.8 ps at FF over 55,394 register pins; flat setup +11.8 ps at SS and +257.6 at FF, hold +25.6 ps at SS and +4.2 at FF: PASS at both corners (t32 before the hold Vt step missed hold by 1.4 ps at FF). b0 (t33 with s41's and s39's netlists): skew 66.7 ps at SS and 63.1 ps at FF over 56,586 register pins; flat setup +11.4 ps at SS and +256.8 at FF, hold +24.4 ps at SS and +2.6 at FF: PASS at both corners | t34 and t33 with their sign-off netlists, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (28 checks); probe b0: SIGNOFF PASS (28 checks); top a0: SIGNOFF PASS (29 checks); top b0: SIGNOFF PASS (29 checks) | s42; s39 and s45; s47; s48; [signoff/pending](signoff/pending) |
 
 ## Status
 
 Closed: the trial netlist at full size; the second review's cases (design review DR-12 to DR-16); the first full
 pass; the AHB-Lite reset (DR-18); the b0 probe as an ECO on the a0 probe; the hand-off views and the integration
 notes; the broadcast register stage in the specification, review (DR-19), RTL and bench; the lane slew pins; the
-top's scan enable slew (split by the clock ECO); the histogram's clear pulse (c9d3246, with its bench check); the
-insertion delays restated from the routed tops of both revisions; the documents' points of the last review of
-the interface and the specification; b0's top signed off (s41) with flat timing passing at SS and FF. Open: the a0 probe's
-26 slew pins on one net (its ECO route did not converge) and with them the a0 top's levels check, the a0 top's
-whole sign-off on t32 (s40 had not ended; flat timing passes), the a0 probe's utilization (51.54% against 51%), the probes' stand-alone hand-off
-SDCs (driving cell on the clock port), make signoff from a clean checkout and the release, each in signoff/pending
-or below. The a0 levels are not signed off.
+top's scan enable slew (split by the clock ECO); the histogram's clear pulse (c9d3246, with its bench check) through
+both levels of both revisions, with every level signed off again (s42, s45, s47 and s48) and flat timing passing
+at SS and FF in both revisions; the a0 probe's slew pins (35% slew margin at global route, p27); the insertion
+delays restated from the routed tops of both revisions; the hand-off SDCs without a driving cell on the clock
+ports; the b0 CRC mutant survivors (the trace case's full pairs); the documents' points of the last review of the
+interface and the specification. Open: the a0 probe's utilization (51.77% against 51%, signoff/pending), the probe's
+mutant survivors 19 and 107, b0's probe built by an older flow (b9), make signoff from a clean checkout and the
+release, each below.
 
 
 - RTL. The RTL was frozen at 0524d00. Three changes came since, each asked for by a report. A review of the AHB-Lite
@@ -168,7 +170,8 @@ or below. The a0 levels are not signed off.
   setup and takes hold paths under 10 ps to slower flavours where setup allows (dce9b06): p26 ends at +11.5 ps of
   setup with no cell added. Its sign-off found one net of 54 loads behind a BUFx5 at 347 ps (26 pins over the 320 ps
   limit); a stronger driver meets it, but the probe's ECO routes (eco_setup.tcl) did not converge in three tries, so
-  that step is off by default and the pins stay open. The top (t32) takes the clock ECO's scan enable split to every
+  that step is off by default. p27 (run record p27) routes the probe again from p26's tree with 35% slew margin in
+  the last design repair at global route, and its worst slew at SS is 254.2 ps. The top (t32) takes the clock ECO's scan enable split to every
   scan enable net over 250 ps (6 besides the stage registers'), and the lane Vt step also swaps lane cells on
   setup paths and gives a lane still over the slew limit a stronger driver (1230101), which took trig_event of
   u_probe_7 from -13.3 ps to over +10 ps and the last lane from 322.8 ps under 300 ps. b0's top (t33) is t32
@@ -176,11 +179,11 @@ or below. The a0 levels are not signed off.
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
 - Hand-off. `make handoff REV=a0` (or `REV=b0`) writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and
-  stand-alone SDCs per mode and corner, of both levels; the integration notes (doc/) go with them. Both revisions' hand-offs were written and read on
-  p26, b9, t32 and t33: every top SDC passes at every corner; the probes' stand-alone SDCs miss hold at the tap inputs
-  (a0 -92.5 ps, b0 -15.6 ps at SS) because they keep the mode SDC's driving cell on noc_clk (integration notes,
-  "Hand-off timing"). `make signoff` builds both revisions of both levels and fails
-  unless every level gives SIGNOFF PASS and every own check passes; it has not been run whole.
+  stand-alone SDCs per mode and corner, of both levels; the integration notes (doc/) go with them. The SDCs put no
+  driving cell on the clock ports (0f345a8). Both revisions' hand-offs were written and read on p27, b9, t34 and
+  t33, and every SDC passes at every corner (integration notes, "Hand-off timing"). `make signoff` builds both
+  revisions of both levels and fails unless every level gives SIGNOFF PASS and every own check passes; it has not
+  been run whole.
 - The final outlines stand: probe die 177.552 x 95.31 um, core 177.552 x 94.77 um; top die and core
   1,505.952 x 102.87 um.
 - Mutant survivors in the probe's draw (p19 and p21): 19 (`u_counter.interval_next[30]` stuck at 0, bit 30 of an
@@ -212,9 +215,18 @@ or below. The a0 levels are not signed off.
   a full RSP record without payload beside a full REQ record with payload, the pair in which 23 drops the CRC. The
   probe's draw is unchanged in both revisions, with 19 (20 in b0) and 107 left as above.
 - b9 was built by the probe flow of 696015a. The probe's Vt ECO changes since (hold rounds and scan flop swaps,
-  dce9b06) and the setup ECO stage were not run on it, so a rebuild of b0 from the current flow can differ from b9.
-- The a0 top's clock ECO balanced to p25's views; p26's differ from them by 0.6 ps at most in register arrival and
-  0.9 ps in trig_event's clock to output (run record t32).
+  dce9b06), the setup ECO stage and the 35% slew margin at global route (70129ae) were not run on it, so a rebuild
+  of b0 from the current flow can differ from b9. b0's top (t33) does not run the hold Vt step; its flat hold passes
+  at +2.6 ps at FF.
+- The a0 top's clock ECO balanced to p25's views. Read with p27's views, t32 gave the same setup and hold as with
+  p26's (+12.5 and +3.7 ps), so its clock ECO and lane steps were not run again (run record p27).
+- Flat timing reads hold into the probes at least 11 ps worse than the top's own timing through the probe's views
+  (t32 with p27: -1.4 ps at FF at three tap timestamp registers, where the top read over +10 ps). The top's hold
+  Vt step keeps 20 ps of hold margin into probe pins to cover it; where the two timings part was not traced.
+- ECO scripts that the current layout does not need stay in the tree and out of the default build: the probe's
+  hold ECO (`flow/common/eco_hold.tcl`, `make probe-eco-vt PROBE_ECO=1`), whose route did not converge in p19e
+  (cd968e8), and the slew step of the probe's setup ECO (`eco_setup.tcl`, `PROBE_ECO_SLEW`, 88fb192, off since
+  7c53f83), whose route did not converge on p26. p27 meets the slew limit without it.
 - HIST_READS and HIST_WRITES return the words as they stood before a histogram clear for the three cycles after
   the clear ends (cycles p + 129 to p + 131 after the pulse cycle p), because the read word is taken again only by
   the next soft read. STATUS.hist_busy has fallen by then. This was seen in a stand-alone simulation of the probe
