@@ -8,15 +8,16 @@ level (`ntm_top`) that holds the timestamp, the AHB-Lite register slave, the cro
 arbiter. Two revisions share one outline and one pin placement: `a0`, and `b0` with a CRC-16 of each read
 response's payload in its trace record.
 
-![ntm_probe routed, run p21](runs/p21_probe_routed.png)
+![ntm_probe routed, run p27](runs/p27_probe_routed.png)
 
-*The probe partition after detailed routing (run p21, 177.6 x 95.3 um, the frozen outline, signed off in run s21):
+*The probe partition after detailed routing (run p27, 177.6 x 95.3 um, the frozen outline, signed off in run s42):
 the trace buffers at the west and east edges, the register files north of center with a 4.32 um routing channel
 above them, the tap registers along the south edge.*
 
 ![ntm_top routed, run t32](runs/t32_top_routed.png)
 
-*The strip after detailed routing and its ECO steps (run t32, 1,505.95 x 102.87 um): eight probes around the top
+*The strip after detailed routing and its ECO steps (run t32, 1,505.95 x 102.87 um; t34 differs only in the
+threshold flavour of 944 cells): eight probes around the top
 region, with the north band above them and the tap pads in the south band below.*
 
 ## Targets and results
@@ -36,12 +37,14 @@ these commits and runs:
   earlier runs (t17, t21, t25, t30, t31) keep those runs' figures. Mutant and coverage figures of the top are from
   t17's whole run (sources of 18ecced); s34, s35, s41, s47 and s48 passed both checks again.
 - Misses are listed in [signoff/pending](signoff/pending).
+- CI dry run of aa4b753 (a clean clone with an empty HOME): 10 passed, 0 failed. The commits after it change only
+  the README.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | bench_tap_flits_per_cycle | 2.0 | 2.0 (a0 and b0) | bench, workload run |
 | bench_trace_flits_per_cycle | 1.0 at the minimum credit count (13) | 1.0 at 13 credits; 0.9233 at 12, as the loop of 13 cycles gives | bench, workload run |
-| mutants | 26 of 30, 14 of 20 | top: 30 of 30, 20 of 20; probe: 29 of 30, 19 of 20 (survivors listed below) | t17 and s22 sign-off |
+| mutants | 26 of 30, 14 of 20 | top: no survivor in either revision; probe: 29 of 30, 19 of 20 in both revisions (survivors 19 and 107, listed below) | s47, s48; s42, s45 |
 | coverage | 90% of lines and branches | 100% of lines (1,026) and 99.461% of branches (369 of 371), with four points listed as left out | t17 sign-off |
 | trigger to freeze | 8 noc_clk cycles | last RAM write in T8 at the latest, 72 freezes | `make freeze-ram` |
 | window statistics | exact against a cycle model | 15,469 binned results, carries, saturation, wraps and clears | `make histogram-stats` |
@@ -52,7 +55,7 @@ these commits and runs:
 | probe routing | no marker | 0 in both revisions | p27, b9; s42, s45 |
 | probe utilization | 51% routed (a0), at most 56% (b0) | a0 51.77% (over, listed in pending), b0 52.68%, taps, tree and hold buffers counted (p26: 51.54%, p21: 50.83%) | p27; b9, `scripts/utilization.py` |
 | noc_clk skew in the probe | 5% of the period at port registers | port skew 19.7 ps against 46.9 ps; clock skew 56.9 ps; clock pin slew 23.5 ps at TT against 60 ps | p21, sign-off |
-| scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p27; b9; t32 with p27 and t33 with b9, `make check-scan-top` |
+| scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p27; b9; t34 with p27 and t33 with b9, `make check-scan-top` |
 | probe power and IR drop | 1.5% per level | a0 49.9 mW, b0 50.3 mW; IR drop 0.74% (VDD) and 0.63% (VSS) in a0, 0.53% in b0 | s42; s39 |
 | SLVT share | at most 35% of cells | probe a0 6.6%, b0 5.9%, top 5.0% (a0 and b0) | p27; b9; t34, t33, `scripts/vt_mix.py` |
 | a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins (5,922 shapes) identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b9 against p27; t33 against t34, `compare_revisions.py` |
@@ -62,8 +65,8 @@ these commits and runs:
 | top global route | no overflow | 0, with 14,832 tap pads and 219 head relays; setup +65.0 ps and hold +4.8 ps after its repair (t30: +71.0 and +5.0) | t32 |
 | top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0; the hold Vt step routes nothing; sign-off of t34 (s47), t33 (s48) and p27 (s42): no rule violation, drc marker or LVS short | t32, t33, t34; s42, s47, s48 |
 | top routed timing | setup at SS, hold at SS and FF | a0 (t34): setup +12.4 ps, hold +10.9 ps, no pin over the slew limit, power 408.1 mW (t32 before the hold Vt step, s43: +12.5 and +3.7 ps). b0 (t33): setup +11.4 ps, hold +8.1 ps, no pin over the slew limit, power 411.3 mW | s47 on t34; s48 on t33 |
-| top IR drop | 1.5% per level | a0 1.04% (VSS) and 0.95% (VDD); b0 1.05% | s47; s41 |
-| noc_clk skew across the hierarchy | 100 ps | a0 (t34 with s47's and s42's netlists): skew 84.1 ps at SS and 77.8 ps at FF over 55,394 register pins; flat setup +11.8 ps at SS and +257.6 at FF, hold +25.6 ps at SS and +4.2 at FF: PASS at both corners (t32 before the hold Vt step missed hold by 1.4 ps at FF). b0 (t33 with s41's and s39's netlists): skew 66.7 ps at SS and 63.1 ps at FF over 56,586 register pins; flat setup +11.4 ps at SS and +256.8 at FF, hold +24.4 ps at SS and +2.6 at FF: PASS at both corners | t34 and t33 with their sign-off netlists, `make check-flat-timing` |
+| top IR drop | 1.5% per level | a0 1.04% (VSS) and 0.95% (VDD); b0 1.05% | s47; s48 |
+| noc_clk skew across the hierarchy | 100 ps | a0 (t34 with s47's and s42's netlists): skew 84.1 ps at SS and 77.8 ps at FF over 55,394 register pins; flat setup +11.8 ps at SS and +257.6 at FF, hold +25.6 ps at SS and +4.2 at FF: PASS at both corners (t32 before the hold Vt step missed hold by 1.4 ps at FF). b0 (t33 with s48's and s39's netlists): skew 66.7 ps at SS and 63.1 ps at FF over 56,586 register pins; flat setup +11.4 ps at SS and +256.8 at FF, hold +24.4 ps at SS and +2.6 at FF: PASS at both corners | t34 and t33 with their sign-off netlists, `make check-flat-timing` |
 | sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (28 checks); probe b0: SIGNOFF PASS (28 checks); top a0: SIGNOFF PASS (29 checks); top b0: SIGNOFF PASS (29 checks) | s42; s39 and s45; s47; s48; [signoff/pending](signoff/pending) |
 
 ## Status
@@ -108,7 +111,7 @@ release, each below.
   off in s24 and s25, and again at 3bf95a1 in s26 and s27), and p23 and b7 from 4dd9f8c, with s28 giving SIGNOFF
   PASS ntm_probe-a0 (29 checks). p24 and b8 (b7204b8) were signed off in s29 and s30, and their views were written
   again with 752f87d (no driving cell on the clock pin). On the current machine the probes were built again on the
-  histogram's mended RTL, as p26 and b9 (run record t32), with figures of their own. b0 is built by make as an
+  histogram's mended RTL, as p26 (routed again as p27) and b9 (run records t32 and p27), with figures of their own. b0 is built by make as an
   ECO on the a0 probe: the patched netlist goes into a0's floorplan database (outline, pins, macros, taps and grid) and through a0's stages, with the [frozen] pins, pin
   order and outline unchanged against a0. b9's hold passes by 4.0 ps (b8's by 0.5 ps, on a trace buffer input whose view is
   typical-only). The probe's timing views are written one corner a session and without a driving cell on the clock
@@ -210,7 +213,8 @@ release, each below.
 - The probe's own port budgets are the project's derivation from the top's, not the specification's.
 - The b0 top's mutant draw in s41 left two survivors, both in b0's CRC: 8 (`u_probe_0.u_crc.rec_crc[4]` inverted,
   ntm_response_crc.sv line 81) and 23 (`~rsp_record[4]` stuck at 0 in `u_probe_7.u_packer.rsp_crc`,
-  ntm_trace_packer.sv line 159). The trace case's full pairs now catch both (30 of 30 and 20 of 20 on that draw).
+  ntm_trace_packer.sv line 159). The trace case's full pairs now catch both (30 of 30 and 20 of 20 on that draw, in
+  the whole run s48 too).
   They write CTRL bit 4 on every probe, where the other cases turn the CRC on in probes 1, 2, 5 and 6 only, and put
   a full RSP record without payload beside a full REQ record with payload, the pair in which 23 drops the CRC. The
   probe's draw is unchanged in both revisions, with 19 (20 in b0) and 107 left as above.
@@ -224,8 +228,8 @@ release, each below.
   (t32 with p27: -1.4 ps at FF at three tap timestamp registers, where the top read over +10 ps). The top's hold
   Vt step keeps 20 ps of hold margin into probe pins to cover it; where the two timings part was not traced.
 - ECO scripts that the current layout does not need stay in the tree and out of the default build: the probe's
-  hold ECO (`flow/common/eco_hold.tcl`, `make probe-eco-vt PROBE_ECO=1`), whose route did not converge in p19e
-  (cd968e8), and the slew step of the probe's setup ECO (`eco_setup.tcl`, `PROBE_ECO_SLEW`, 88fb192, off since
+  hold ECO (`flow/common/eco_hold.tcl`, `make probe-eco-vt PROBE_ECO=1`, last run at 3d77774 in p19e, whose
+  route did not converge), and the slew step of the probe's setup ECO (`eco_setup.tcl`, `PROBE_ECO_SLEW`, 88fb192, off since
   7c53f83), whose route did not converge on p26. p27 meets the slew limit without it.
 - HIST_READS and HIST_WRITES return the words as they stood before a histogram clear for the three cycles after
   the clear ends (cycles p + 129 to p + 131 after the pulse cycle p), because the read word is taken again only by
@@ -245,7 +249,8 @@ release, each below.
     make probe-cts      ntm_probe through CTS (REV=a0 or b0); probe-place, probe-route and so on per stage
     make probe-eco-vt   Vt swap ECO on the routed probe for setup
     make probe-eco-setup  sizing and buffering ECO on the routed probe for setup, then hold, before
-                        probe-final's last stage
+                        probe-final's last stage; its slew step (PROBE_ECO_SLEW) is off by default, last run
+                        at 88fb192 on p26, whose route did not converge
     make probe-eco      clock pin moves and hold repair on the routed probe (PROBE_ECO=1 puts it before
                         the Vt ECO); off by default, last run at 3d77774 (run p19e), whose detailed route
                         did not run through
@@ -259,7 +264,8 @@ release, each below.
                         top-eco (clock balance, slew, setup and hold on the routed top), top-eco-lanes (lanes
                         off M6 routed again on M6, pads on the probes' scan inputs; TOP_LANE_ROUNDS="1 2" adds
                         the spaced round, off by default, last run at aa3c594 in run t29), top-eco-lane-vt (lane
-                        cells to SLVT for slew and setup, stronger drivers) and top-final per stage
+                        cells to SLVT for slew and setup, stronger drivers), top-eco-hold-vt (a0: hold paths
+                        to slower flavours, 20 ps of margin into probe pins) and top-final per stage
     make top-congestion the congestion map of the top's global route
     make checks         the project's own checks for both revisions (scripts/checks.mk)
     make handoff        GDS, netlist, LEF, Liberty, SPEF and SDC of both levels for chip integration (REV=a0 or b0)
