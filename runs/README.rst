@@ -1008,6 +1008,26 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 0 (no wire changed)
      - 944 cells to RVT (610 scan flops, 334 BUFx2), hold margin 10 ps, 20 ps into probe pins; flat timing on its netlist: hold +4.2 ps at FF
+   * - s47
+     - 4a2ef21, t34's build
+     - ntm_top a0
+     - whole sign-off run: SIGNOFF PASS, 29 checks
+     - +12.4
+     - 0
+     - +10.9
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 408.1 mW; IR drop 1.04%; flat timing PASS at SS and FF (hold +4.2 ps at FF, skew 84.1 and 77.8 ps)
+   * - s48
+     - 4a2ef21's patched copy (1cd0c8c's files), t33's build, ``ntm_top_b0.toml``
+     - ntm_top b0
+     - whole sign-off run: SIGNOFF PASS, 29 checks
+     - +11.4
+     - 0
+     - +8.1
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 411.3 mW; IR drop 1.05%; mutants with no survivor; flat timing PASS at SS and FF
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``

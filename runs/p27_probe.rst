@@ -121,5 +121,53 @@ Flat timing on a netlist written from that database, with s43's and s42's parasi
 and SS (setup +11.8 ps). The step changes no clock cell, so the insertion delays stand. b0's top starts from a0's
 database before the step (``5_route_lane_vt.odb``), which is the one t33 was built from.
 
+Sign-off again
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level and build
+     - verdict
+     - setup
+     - hold
+     - power
+   * - s42
+     - ntm_probe a0, p27
+     - SIGNOFF PASS, 28 passed
+     - +12.0 ps
+     - +3.5 ps
+     - 49.9 mW
+   * - s45
+     - ntm_probe b0, b9, with the trace case's full pairs
+     - SIGNOFF PASS, 28 passed
+     - +11.0 ps
+     - +4.0 ps
+     - 50.3 mW
+   * - s47
+     - ntm_top a0, t34
+     - SIGNOFF PASS, 29 passed
+     - +12.4 ps
+     - +10.9 ps
+     - 408.1 mW
+   * - s48
+     - ntm_top b0, t33 (``ntm_top_b0.toml``)
+     - SIGNOFF PASS, 29 passed
+     - +11.4 ps
+     - +8.1 ps
+     - 411.3 mW
+
+s44 and s46 on t33 came before s48: s44 ran from a b0 copy that still held the pending row of the a0 top's
+levels and failed that check on it (``nothing fails under the pending row``), and s46 ran with ``ntm_top.toml``, so
+without b0's frozen table. s45 wrote to ``build/signoff/ntm_probe-b0-s45``, so that s39's run stood for s46's
+and s48's levels check meanwhile; both are on the same GDS and RTL. s48's mutant draw catches 8 and 23 (b0's CRC).
+
+Flat timing (``make check-flat-timing``): a0 on s47's and s42's netlists passes at SS (setup +11.8 ps, hold +25.6
+ps, skew 84.1 ps) and FF (setup +257.6 ps, hold +4.2 ps, skew 77.8 ps); b0 on s48's and s39's netlists passes at
+SS (setup +11.4, hold +24.4, skew 66.7 ps) and FF (setup +256.8, hold +2.6, skew 63.1 ps). Also on t34: scan
+shift of the 36 chains with no mismatch, SLVT 5.0%, compare_revisions PASS on both levels (893 and 5,460 pins),
+and ``make handoff`` with every SDC passing at every corner.
+
 Not run: the probe's ECO route, whose slew step stays in ``eco_setup.tcl``, off by default (7c53f83), and is not
 needed by p27.
