@@ -1019,7 +1019,7 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0; no drc marker, no LVS short
      - power 408.1 mW; IR drop 1.04%; flat timing PASS at SS and FF (hold +4.2 ps at FF, skew 84.1 and 77.8 ps)
    * - s48
-     - 4a2ef21's patched copy (1cd0c8c's files), t33's build, ``ntm_top_b0.toml``
+     - 1cd0c8c's patched copy, t33's build, ``ntm_top_b0.toml``
      - ntm_top b0
      - whole sign-off run: SIGNOFF PASS, 29 checks
      - +11.4
