@@ -187,7 +187,7 @@ ntm_probe ports
    * - cfg_valid, cfg_write, cfg_addr, cfg_wdata
      - in
      - 1, 1, 10, 32
-     - register access, one at a time
+     - register access, one at a time: cfg_valid comes again from the cycle after cfg_ack at the earliest
    * - cfg_ack, cfg_rdata
      - out
      - 1, 32
@@ -600,6 +600,10 @@ Where requests meet
      - each is counted, the second from the forwarded increment
    * - HIST_READS or HIST_WRITES read while CTRL.count_enable is 1 or a clear runs
      - reads 0; the bins are not disturbed
+   * - HIST_READS or HIST_WRITES whose value is taken in the first three cycles after a clear ends or after
+       CTRL.count_enable falls, or the first five (four) when a response was binned in the last cycle (the cycle
+       before the last) of counting
+     - reads 0, then the word at HIST_INDEX
    * - CTRL.hist_clear written while CTRL.count_enable is 1 before the write
      - ignored; a write that stops counting and clears in one go is ignored, and one that enables counting and
        clears from a stopped state starts the clear

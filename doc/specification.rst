@@ -323,6 +323,14 @@ cycle or during the clear is unbinned. A hist_clear written while a clear runs i
 only the binning and the statistics. Software reads the bins only while counting is stopped, because the
 read-modify-write uses the RAM's read port every cycle at full load.
 
+While counting is stopped and no clear runs, the RAM is read at HIST_INDEX every cycle, and the word reaches a
+readout register three cycles after HIST_INDEX was sampled. HIST_READS and HIST_WRITES return that register. A RAM
+read that starts one or two cycles after a binned response meets that response's increment on the write port, so
+its word is not used. The reads therefore return 0 in the first three cycles after a clear ends or after counting
+stops. A response binned in the last cycle of counting makes that five cycles, and one binned in the cycle before
+it four. After a write of HIST_INDEX they return the new word from the fourth cycle in which HIST_INDEX holds it,
+before any later access can read them.
+
 Flit counter
 ------------
 

@@ -61,6 +61,7 @@ module ntm_histogram #(
   logic        closing;
   logic        binned;
   logic        soft_read;
+  logic        settled;
   logic [6:0]  address;
   logic [31:0] latency_saturated;
   logic        forward_young;
@@ -69,6 +70,7 @@ module ntm_histogram #(
   // Stage 4 holds the read address register, stage 5 the read data.
   logic        binned_t4;
   logic        soft_t4;
+  logic        settled_t4;
   logic        read_t4;
   logic [6:0]  address_t4;
   logic        write_t4;
@@ -78,6 +80,7 @@ module ntm_histogram #(
   logic [31:0] latency_saturated_t4;
   logic        binned_t5;
   logic        soft_t5;
+  logic        settled_t5;
   logic [6:0]  address_t5;
   logic        write_t5;
   logic        forward_young_t5;
@@ -87,6 +90,9 @@ module ntm_histogram #(
   // The pulse cycle of a clear counts as clearing: a write may start counting in the same cycle
   assign binned            = closing & result_match & count_enable & ~busy & ~clear_start;
   assign soft_read         = ~binned & ~count_enable & ~busy;
+  // A soft read one or two cycles after a binned response meets its increment on the write port, so its word
+  // is not returned
+  assign settled           = soft_read & ~binned_t4 & ~binned_t5;
   assign address           = binned ? {result_window, latency_bin(result_latency)} : read_index;
   assign latency_saturated = (|result_latency[47:32]) ? 32'hFFFFFFFF : result_latency[31:0];
 
@@ -99,17 +105,21 @@ module ntm_histogram #(
     if (!rst_n) begin
       binned_t4      <= 1'b0;
       soft_t4        <= 1'b0;
+      settled_t4     <= 1'b0;
       read_t4        <= 1'b0;
       count_unbinned <= 1'b0;
       binned_t5      <= 1'b0;
       soft_t5        <= 1'b0;
+      settled_t5     <= 1'b0;
     end else begin
       binned_t4      <= binned;
       soft_t4        <= soft_read;
+      settled_t4     <= settled;
       read_t4        <= binned | soft_read;
       count_unbinned <= closing & ~binned;
       binned_t5      <= binned_t4;
       soft_t5        <= soft_t4;
+      settled_t5     <= settled_t4;
     end
   end
 
@@ -192,6 +202,7 @@ module ntm_histogram #(
   // SOFTWARE READ
   logic        readout_clk;
   logic [63:0] readout;
+  logic        readout_settled;
 
   ntm_clock_gate u_readout_gate (
     .clk         (clk),
@@ -209,8 +220,18 @@ module ntm_histogram #(
     end
   end
 
-  assign read_count  = (count_enable | busy) ? 32'd0 : readout[31:0];
-  assign write_count = (count_enable | busy) ? 32'd0 : readout[63:32];
+  // The readout still holds a word from before a clear or from before counting stopped until the first settled
+  // soft read reaches it, and reads give 0 until then
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readout_settled <= 1'b0;
+    end else begin
+      readout_settled <= settled_t5;
+    end
+  end
+
+  assign read_count  = (readout_settled & ~count_enable & ~busy) ? readout[31:0] : 32'd0;
+  assign write_count = (readout_settled & ~count_enable & ~busy) ? readout[63:32] : 32'd0;
 
   // WINDOW STATISTICS
   // Each window has its own compare and add, so the window select only gates the clock of the bank that
