@@ -64,6 +64,7 @@ CMD_TS_COVERAGE = 0x4B
 CMD_PIPELINE = 0x4C
 CMD_RESET_SWEEP = 0x4D
 CMD_CLEAR_SWEEP = 0x4E
+CMD_CLEAR_READOUT = 0x4F
 CMD_NOTE = 0x50
 
 READ_COUNTED = 1 << 4
@@ -340,6 +341,18 @@ class Program:
         self.settle()
         self.emit([CMD_CLEAR_SWEEP, probe, address & MASK32, address >> 32],
                   "probe %d responses around a write that starts counting and clears" % probe)
+        model.count = None
+        model.hits = None
+
+    def clear_readout(self, probe, address):
+        """Reads and non-posted writes to `address`, whose first match must be window 0, binned in one word,
+        then clears of that word, each followed by HIST_READS and HIST_WRITES reads at every pause up to past
+        the clear's end. The bench drives and judges them itself, so the probe's counters, statistics and
+        histogram are unknown to the model from here on."""
+        model = self.probes[probe]
+        self.settle()
+        self.emit([CMD_CLEAR_READOUT, probe, address & MASK32, address >> 32],
+                  "probe %d histogram reads at every pause after clears of a binned word" % probe)
         model.count = None
         model.hits = None
 
@@ -859,6 +872,9 @@ def case_histogram(windows):
 
     # a response decided in the pulse cycle of such a clear
     program.clear_sweep(0, base)
+
+    # reads of a cleared word from inside the clear to past its end
+    program.clear_readout(0, base)
     program.end()
     return program
 

@@ -18,6 +18,13 @@ module ntm_tb;
   localparam int CLEAR_LEAD = 11;                   // that edge comes 11 or 12 cycles into the trial's traffic
   localparam logic [6:0] CLEAR_TAG = 7'd9;
 
+  // readout sweep: pauses in fabric cycles after the answer to a write that clears, and the word binned before
+  localparam int READOUT_PAUSES = 28;
+  localparam int READOUT_LATENCY = 5;
+  localparam int READOUT_READS = 3;
+  localparam int READOUT_WRITES = 2;
+  localparam logic [6:0] READOUT_TAG = 7'd20;        // and the four tags above it
+
   // COMMANDS
 
   localparam int CMD_END = 'h00;
@@ -71,6 +78,7 @@ module ntm_tb;
   localparam int CMD_PIPELINE = 'h4C;
   localparam int CMD_RESET_SWEEP = 'h4D;
   localparam int CMD_CLEAR_SWEEP = 'h4E;
+  localparam int CMD_CLEAR_READOUT = 'h4F;
   localparam int CMD_NOTE = 'h50;
 
   localparam int KIND_REQ = 1;
@@ -99,6 +107,7 @@ module ntm_tb;
   localparam logic [9:0] P_LAT_COUNT_0 = 10'h084;
   localparam logic [9:0] P_HIST_INDEX = 10'h0C0;
   localparam logic [9:0] P_HIST_READS = 10'h0C1;
+  localparam logic [9:0] P_HIST_WRITES = 10'h0C2;
 
   // DUT PORTS
 
@@ -347,6 +356,12 @@ module ntm_tb;
   int unsigned flush_held_hits;
   int unsigned clear_trials;
   int unsigned clear_misses;
+  int unsigned readout_clears;
+  int unsigned readout_reads;
+  int unsigned readout_inside;              // reads whose value is taken while the clear runs
+  int unsigned readout_after_end [2][3];    // HIST_READS, HIST_WRITES in each of the first three cycles after it
+  int unsigned readout_later;
+  int unsigned readout_misses;
 
   // AHB
   logic        ahb_abort;
@@ -2790,6 +2805,187 @@ module ntm_tb;
     end
   endtask
 
+  // HISTOGRAM READOUT AFTER A CLEAR
+
+  function automatic string hist_name(input logic [9:0] offset);
+    return (offset == P_HIST_READS) ? "HIST_READS" : "HIST_WRITES";
+  endfunction
+
+  // The master drives the bus just after an edge, so the address phase is looked for mid-cycle. The request
+  // leaves on the edge after it.
+  task automatic request_edge(output int unsigned edge_cycle);
+    do @(negedge fabric_clk);
+    while (ahb_hsel !== 1'b1 || ahb_htrans[1] !== 1'b1 || ahb_hready !== 1'b1);
+    repeat (2) @(posedge fabric_clk);
+    edge_cycle = cycle;
+  endtask
+
+  // reads and non-posted writes binned in one word
+  task automatic readout_traffic(input int p, input logic [47:0] address);
+    request_t  request;
+    response_t response;
+    int        count;
+    if (segment_running || segment_queue.size() != 0) fail("readout traffic needs idle taps");
+    count = READOUT_READS + READOUT_WRITES;
+    for (int k = 0; k < count; k++) begin
+      request = '0;
+      request.valid = 1'b1;
+      request.address = address;
+      request.tag = READOUT_TAG + 7'(k);
+      request.op = (k < READOUT_READS) ? 4'd0 : 4'd1;
+      request.length = 8'd1;
+      response = '0;
+      response.valid = 1'b1;
+      response.tag = request.tag;
+      response.last = 1'b1;
+      directed_request[p * 65536 + k] = request;
+      directed_response[p * 65536 + k + READOUT_LATENCY] = response;
+    end
+    enqueue(8'd3, count + READOUT_LATENCY + 8, 0, '0);
+    wait_traffic();
+  endtask
+
+  // bin the word, stop counting, read both counts
+  task automatic readout_fill(input int p, input logic [47:0] address, input logic [31:0] stopped,
+                              input string when);
+    logic [31:0] reads;
+    logic [31:0] writes;
+    write_okay(probe_register(p, P_CTRL), stopped | 32'h1);
+    readout_traffic(p, address);
+    write_okay(probe_register(p, P_CTRL), stopped);
+    read_value(probe_register(p, P_HIST_READS), reads);
+    read_value(probe_register(p, P_HIST_WRITES), writes);
+    if (reads != READOUT_READS || writes != READOUT_WRITES) begin
+      readout_misses++;
+      error($sformatf("CHECK hist_clear_readout: probe %0d, %s: HIST_READS %0d and HIST_WRITES %0d after binning %0d reads and %0d writes in the word from empty",
+                      p, when, reads, writes, READOUT_READS, READOUT_WRITES));
+    end
+  endtask
+
+  // A position counts from the last cycle of the clear to the cycle whose value a read returns. The clear pulse
+  // comes three cycles after the write's cfg_valid and a read returns the value of two cycles after its own, so
+  // a position is the noc distance between the two requests less 129.
+  task automatic readout_trial(input int p, input logic [47:0] address, input logic [31:0] stopped,
+                               input int shift,     // fabric cycles before the clear write, to move its phase
+                               input int pause, input logic writes_first, output int first_position);
+    int unsigned clear_edge;
+    int unsigned read_edge;
+    int unsigned answered;
+    int          position;
+    logic [9:0]  offset;
+    logic [31:0] value;
+    string       phase;
+    readout_fill(p, address, stopped, "before a clear");
+    repeat (shift) @(posedge fabric_clk);
+
+    // clear, pause, read
+    fork
+      write_okay(probe_register(p, P_CTRL), stopped | 32'h200);
+      request_edge(clear_edge);
+    join
+    answered = cycle;
+    readout_clears++;
+    repeat (pause) @(posedge fabric_clk);
+
+    for (int k = 0; k < 2; k++) begin
+      offset = ((k == 0) != writes_first) ? P_HIST_READS : P_HIST_WRITES;
+      fork
+        read_value(probe_register(p, offset), value);
+        request_edge(read_edge);
+      join
+      position = int'(read_edge - clear_edge) - 1 - HIST_CLEAR_CYCLES;
+      if (k == 0) first_position = position;
+      readout_reads++;
+      if (position <= 0) begin
+        readout_inside++;
+        phase = "while the clear runs";
+      end else if (position <= 3) begin
+        readout_after_end[offset == P_HIST_WRITES][position - 1]++;
+        phase = "in the first three cycles after the clear";
+      end else begin
+        readout_later++;
+        phase = "after the clear";
+      end
+      if (verbose) begin
+        $display("readout trial: %s %0d fabric cycles after the answer, value taken %0d cycles after the clear: %0d",
+                 hist_name(offset), pause, position, value);
+      end
+      if (value !== 32'd0) begin
+        readout_misses++;
+        error($sformatf("CHECK hist_clear_readout: probe %0d, %s read %0d fabric cycles after the answer to CTRL = %h (%0d noc cycles), value taken %0d cycles after the clear's last cycle (%s): %0d, expected 0",
+                        p, hist_name(offset), pause, stopped | 32'h200, answered - clear_edge, position, phase,
+                        value));
+      end
+    end
+
+    // wait out the clear
+    while (cycle < clear_edge + HIST_CLEAR_CYCLES + 16) @(posedge fabric_clk);
+  endtask
+
+  // Every request leaves on a fabric_clk edge and a fabric cycle is 4.26 noc cycles, so near the end of a clear
+  // a read can reach positions -2, -1, 3 and 4 but never 1 or 2. The sweep must reach 3 with both registers.
+  task automatic readout_sweep(input int p, input logic [47:0] address);
+    logic [31:0] stopped;
+    int unsigned first_inside;
+    int unsigned first_later;
+    int          position;
+    int          earliest;
+    int          latest;
+    int          end_pause;
+    string       reached;
+    stopped = sb_ctrl[p] & 32'hFE;
+    first_inside = readout_inside;
+    first_later = readout_later;
+    end_pause = READOUT_PAUSES;
+
+    // start from an empty histogram
+    write_okay(probe_register(p, P_CTRL), stopped);
+    write_okay(probe_register(p, P_HIST_INDEX), {25'd0, 2'd0, latency_bin(READOUT_LATENCY)});
+    write_okay(probe_register(p, P_CTRL), stopped | 32'h200);
+    repeat (HIST_CLEAR_CYCLES + 16) @(posedge noc_clk);
+
+    // every pause, each register read first
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int pause = 0; pause < READOUT_PAUSES; pause++) begin
+        readout_trial(p, address, stopped, 0, pause, pass == 1, position);
+        if (pass == 0 && pause == 0) earliest = position;
+        if (pass == 0) latest = position;
+        if (pass == 0 && position > 0 && end_pause == READOUT_PAUSES) end_pause = pause;
+      end
+    end
+
+    // end of the clear at other phases
+    for (int shift = 1; shift <= 3; shift++) begin
+      for (int pause = end_pause - 1; pause <= end_pause + 1; pause++) begin
+        readout_trial(p, address, stopped, shift, pause, 1'b0, position);
+        readout_trial(p, address, stopped, shift, pause, 1'b1, position);
+      end
+    end
+    readout_fill(p, address, stopped, "after the last clear");
+
+    // coverage
+    reached = "";
+    for (int r = 0; r < 2; r++) begin
+      reached = {reached, $sformatf(" %s %0d/%0d/%0d", hist_name((r == 0) ? P_HIST_READS : P_HIST_WRITES),
+                                    readout_after_end[r][0], readout_after_end[r][1], readout_after_end[r][2])};
+    end
+    $display("readout sweep on probe %0d: pauses 0 to %0d take values from %0d to %0d cycles after the clear, %0d reads while a clear runs,%s in the first three cycles after it, %0d later",
+             p, READOUT_PAUSES - 1, earliest, latest, readout_inside - first_inside, reached,
+             readout_later - first_later);
+    for (int r = 0; r < 2; r++) begin
+      if (readout_after_end[r][2] == 0) begin
+        readout_misses++;
+        error($sformatf("CHECK hist_clear_readout: no %s read took its value in the third cycle after a clear, so the sweep misses the end of the clear",
+                        hist_name((r == 0) ? P_HIST_READS : P_HIST_WRITES)));
+      end
+    end
+    if (earliest > 0 || latest < 16) begin
+      readout_misses++;
+      error($sformatf("CHECK hist_clear_readout: the pauses take values from %0d to %0d cycles after the clear, not from inside it to 16 or more after it",
+                      earliest, latest));
+    end
+  endtask
+
   // ROUND ROBIN
 
   // With every probe holding flits for the whole window, round robin gives each the same share within one.
@@ -3254,6 +3450,10 @@ module ntm_tb;
           clear_sweep(int'(command[pc + 1]), {command[pc + 3][15:0], command[pc + 2]});
           pc += 4;
         end
+        CMD_CLEAR_READOUT: begin
+          readout_sweep(int'(command[pc + 1]), {command[pc + 3][15:0], command[pc + 2]});
+          pc += 4;
+        end
         CMD_NOTE: begin
           $display("note %0d at noc cycle %0d", command[pc + 1], cycle);
           pc += 2;
@@ -3322,6 +3522,16 @@ module ntm_tb;
     sweep_misses = 0;
     clear_trials = 0;
     clear_misses = 0;
+    readout_clears = 0;
+    readout_reads = 0;
+    readout_inside = 0;
+    readout_later = 0;
+    readout_misses = 0;
+    for (int r = 0; r < 2; r++) begin
+      for (int k = 0; k < 3; k++) begin
+        readout_after_end[r][k] = 0;
+      end
+    end
     ts_origin = '0;
     epoch_checks = 0;
     epoch_all_cycles = 0;
@@ -3443,6 +3653,10 @@ module ntm_tb;
              sweep_misses);
     $display("CHECK hist_clear_binning: %0d responses around a CTRL write that starts counting and clears, %0d misses",
              clear_trials, clear_misses);
+    $display("CHECK hist_clear_readout: %0d reads of HIST_READS and HIST_WRITES after %0d clears, %0d while the clear runs, %0d in the first three cycles after it, %0d later, %0d misses",
+             readout_reads, readout_clears, readout_inside,
+             readout_after_end[0][0] + readout_after_end[0][1] + readout_after_end[0][2] + readout_after_end[1][0]
+             + readout_after_end[1][1] + readout_after_end[1][2], readout_later, readout_misses);
     if (errors != 0) begin
       fail($sformatf("%0d errors", errors));
     end
