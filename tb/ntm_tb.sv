@@ -2874,6 +2874,7 @@ module ntm_tb;
     int          position;
     logic [9:0]  offset;
     logic [31:0] value;
+    string       order;
     string       phase;
     readout_fill(p, address, stopped, "before a clear");
     repeat (shift) @(posedge fabric_clk);
@@ -2889,6 +2890,7 @@ module ntm_tb;
 
     for (int k = 0; k < 2; k++) begin
       offset = ((k == 0) != writes_first) ? P_HIST_READS : P_HIST_WRITES;
+      order = (k == 0) ? "first" : "second";
       fork
         read_value(probe_register(p, offset), value);
         request_edge(read_edge);
@@ -2907,14 +2909,14 @@ module ntm_tb;
         phase = "after the clear";
       end
       if (verbose) begin
-        $display("readout trial: %s %0d fabric cycles after the answer, value taken %0d cycles after the clear: %0d",
-                 hist_name(offset), pause, position, value);
+        $display("readout trial: %s read %s after a pause of %0d, value taken %0d cycles after the clear: %0d",
+                 hist_name(offset), order, pause, position, value);
       end
       if (value !== 32'd0) begin
         readout_misses++;
-        error($sformatf("CHECK hist_clear_readout: probe %0d, %s read %0d fabric cycles after the answer to CTRL = %h (%0d noc cycles), value taken %0d cycles after the clear's last cycle (%s): %0d, expected 0",
-                        p, hist_name(offset), pause, stopped | 32'h200, answered - clear_edge, position, phase,
-                        value));
+        error($sformatf("CHECK hist_clear_readout: probe %0d, %s read %s after a pause of %0d fabric cycles from the answer to CTRL = %h, %0d noc cycles after the write's request (answered after %0d), value taken %0d cycles after the clear's last cycle (%s): %0d, expected 0",
+                        p, hist_name(offset), order, pause, stopped | 32'h200,
+                        read_edge - clear_edge, answered - clear_edge, position, phase, value));
       end
     end
 
@@ -2923,11 +2925,15 @@ module ntm_tb;
   endtask
 
   // Every request leaves on a fabric_clk edge and a fabric cycle is 4.26 noc cycles, so near the end of a clear
-  // a read can reach positions -2, -1, 3 and 4 but never 1 or 2. The sweep must reach 3 with both registers.
+  // a read can reach positions -2, -1, 3 and 4 but never 1 or 2. Whether a pause gives 3 or 4 depends on the
+  // phase of the clear write, so the pauses around the end are taken again at other phases until both
+  // registers have been read at 3 three times.
   task automatic readout_sweep(input int p, input logic [47:0] address);
     logic [31:0] stopped;
     int unsigned first_inside;
     int unsigned first_later;
+    int unsigned first_third [2];
+    int unsigned third [2];                 // reads at position 3 in this sweep
     int          position;
     int          earliest;
     int          latest;
@@ -2936,6 +2942,9 @@ module ntm_tb;
     stopped = sb_ctrl[p] & 32'hFE;
     first_inside = readout_inside;
     first_later = readout_later;
+    for (int r = 0; r < 2; r++) begin
+      first_third[r] = readout_after_end[r][2];
+    end
     end_pause = READOUT_PAUSES;
 
     // start from an empty histogram
@@ -2955,7 +2964,11 @@ module ntm_tb;
     end
 
     // end of the clear at other phases
-    for (int shift = 1; shift <= 3; shift++) begin
+    for (int shift = 1; shift <= 8; shift++) begin
+      for (int r = 0; r < 2; r++) begin
+        third[r] = readout_after_end[r][2] - first_third[r];
+      end
+      if (shift > 3 && third[0] >= 3 && third[1] >= 3) break;
       for (int pause = end_pause - 1; pause <= end_pause + 1; pause++) begin
         readout_trial(p, address, stopped, shift, pause, 1'b0, position);
         readout_trial(p, address, stopped, shift, pause, 1'b1, position);
@@ -2966,6 +2979,7 @@ module ntm_tb;
     // coverage
     reached = "";
     for (int r = 0; r < 2; r++) begin
+      third[r] = readout_after_end[r][2] - first_third[r];
       reached = {reached, $sformatf(" %s %0d/%0d/%0d", hist_name((r == 0) ? P_HIST_READS : P_HIST_WRITES),
                                     readout_after_end[r][0], readout_after_end[r][1], readout_after_end[r][2])};
     end
@@ -2973,7 +2987,7 @@ module ntm_tb;
              p, READOUT_PAUSES - 1, earliest, latest, readout_inside - first_inside, reached,
              readout_later - first_later);
     for (int r = 0; r < 2; r++) begin
-      if (readout_after_end[r][2] == 0) begin
+      if (third[r] == 0) begin
         readout_misses++;
         error($sformatf("CHECK hist_clear_readout: no %s read took its value in the third cycle after a clear, so the sweep misses the end of the clear",
                         hist_name((r == 0) ? P_HIST_READS : P_HIST_WRITES)));
