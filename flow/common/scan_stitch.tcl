@@ -92,6 +92,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lreplace $order [expr {$end - 1}] $end [lindex $order $end] [lindex $order [expr {$end - 1}]]]
     incr end -1
   }
+  # With two such flops at the tail the swaps above leave one there, so the last free flop goes to the end
+  if {[string match $sync_stage [[lindex $order end 0] getName]] || [gated [lindex $order end 0]]} {
+    set free [expr {[llength $order] - 2}]
+    while {$free > 0 && ([string match $sync_stage [[lindex $order $free 0] getName]] || [gated [lindex $order $free 0]])} {
+      incr free -1
+    }
+    set order [linsert [lreplace $order $free $free] end [lindex $order $free]]
+  }
   if {[string match $sync_stage [[lindex $order end 0] getName]] || [gated [lindex $order end 0]]} {
     utl::error FLW 911 "Chain $chain can only end on a synchronizer or a gated flop"
   }
