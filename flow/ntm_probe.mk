@@ -32,7 +32,7 @@ PROBE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(PROBE_WORK) NTM_BUILD=$(PROBE_WORK) NUM_CORES=$(PROBE_CORES) FLOW_VARIANT=$(PROBE_VARIANT) NTM_REVISION=$(REV) \
 	NTM_RTL=$(PROBE_RTL) DONT_USE_CELLS='$(PROBE_DONT_USE)' NTM_GRT_SLEW_MARGIN=$(PROBE_GRT_SLEW_MARGIN) $(if $(filter b0,$(REV)),$(PROBE_B0_SETTINGS))
 
-.PHONY: probe-synth probe-floorplan probe-place probe-cts probe-route probe-eco probe-eco-vt probe-eco-setup probe-final probe-abstract probe-views probe-place-ci \
+.PHONY: probe-synth probe-floorplan probe-place probe-cts probe-route probe-eco probe-eco-vt probe-eco-setup probe-eco-clock probe-final probe-abstract probe-views probe-place-ci \
 	probe-floorplan-check probe-early
 
 probe-synth: $(PROBE_SOURCES)
@@ -99,6 +99,9 @@ probe-eco: probe-route
 # detailed route (newer than the saved copy) is saved and swapped; otherwise the swapped database stands.
 PROBE_ECO_SETUP_MARGIN ?= 10
 PROBE_ECO_HOLD_MARGIN_VT ?= 10
+# Scan flops may take a slower flavour for hold too: in run p28 the one hold miss left (-2.3 ps at FF) ran from
+# u_regs.group_word_c3[141] straight into the scan input of u_tracker.rec_rsp_latency[12], with no cell between.
+PROBE_ECO_HOLD_FLOPS ?= 1
 PROBE_ECO_MACRO_LIBS := $(foreach m,fakeram_256x128 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_vt.odb ] || [ 5_2_route.odb -nt 5_route_pre_vt.odb ]; then \
@@ -110,7 +113,7 @@ probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 		NTM_ECO_SPEF=$(PROBE_RESULTS)/5_route_pre_vt.spef NTM_ECO_RESULTS=$(PROBE_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NTM_ECO_STAGE=5_route_pre_vt \
 		NTM_ECO_SDC=$(PROBE_RESULTS)/5_route.sdc NTM_ECO_OUT=5_route NTM_ECO_SETUP_MARGIN=$(PROBE_ECO_SETUP_MARGIN) \
 		NTM_ECO_MACRO_LIBS='$(PROBE_ECO_MACRO_LIBS)' NTM_ECO_HOLD_MARGIN_VT=$(PROBE_ECO_HOLD_MARGIN_VT) \
-		NTM_ECO_DONT_USE='$(PROBE_DONT_USE)' \
+		NTM_ECO_HOLD_FLOPS=$(PROBE_ECO_HOLD_FLOPS) NTM_ECO_DONT_USE='$(PROBE_DONT_USE)' \
 		openroad -exit -no_init -no_splash -threads $(PROBE_CORES) flow/common/eco_vt.tcl \
 		> $(PROBE_LOGS)/5_5_eco_vt.log 2>&1 || { tail -n 20 $(PROBE_LOGS)/5_5_eco_vt.log; exit 1; }; \
 		touch $(PROBE_RESULTS)/5_route_eco_vt.done; fi
@@ -120,8 +123,9 @@ probe-eco-vt: $(if $(filter 1,$(PROBE_ECO)),probe-eco,probe-route)
 # buffering on the routed database, and hold misses after it; only the nets of new and resized cells are routed again (flow/ntm_probe/eco_setup.tcl). A new
 # Vt ECO (newer than the saved copy) is saved and repaired; otherwise the repaired database stands.
 PROBE_ECO_HOLD_MARGIN_SETUP ?= 0
-# Sign-off's slew limit is 320 ps. The slew step is off by default (0): its one run, at 88fb192 on p26, did not route.
-PROBE_ECO_SLEW ?= 0
+# Sign-off's slew limit is 320 ps. The slew step runs in a0 only: at 88fb192 on p26 its route did not converge, and
+# b0's route (b10) has no load over the limit. In a0 (p28) net4447 took a BUFx12f at 282 ps.
+PROBE_ECO_SLEW ?= $(if $(filter a0,$(REV)),282,0)
 probe-eco-setup: probe-eco-vt
 	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_setup.odb ] || [ 5_route_eco_vt.done -nt 5_route_pre_setup.odb ]; then \
 		cp 5_route.odb 5_route_pre_setup.odb && rm -f 6_* 5_route_eco_setup.done; fi
@@ -135,9 +139,33 @@ probe-eco-setup: probe-eco-vt
 		touch $(PROBE_RESULTS)/5_route_eco_setup.done; fi
 	grep -E "FLW-09(18|19|22)" $(PROBE_LOGS)/5_6_eco_setup.log
 
+# Clock buffers whose sinks read over PROBE_CLOCK_SLEW_ECO ps at SS move to the middle of their sinks, clock gates
+# whose registers arrive more than PROBE_CLOCK_EARLY_ECO ps before the mean get buffers ahead of them, and only
+# their nets are routed again (flow/ntm_probe/eco_clock_slew.tcl). The step runs in b0 only, and PROBE_CLOCK_SLEW_ECO
+# at 0 turns it off: a0's route (p28) meets the clock pin slew limit and has no such gate. A new setup ECO (newer
+# than the saved copy) is saved and changed; otherwise the changed database stands.
+PROBE_CLOCK_SLEW_ECO ?= $(if $(filter b0,$(REV)),60,0)
+PROBE_CLOCK_EARLY_ECO ?= 40
+PROBE_CLOCK_ECO_HOLD_MARGIN ?= 10
+probe-eco-clock: probe-eco-setup
+ifneq ($(PROBE_CLOCK_SLEW_ECO),0)
+	cd $(PROBE_RESULTS) && if [ ! -f 5_route_pre_clock.odb ] || [ 5_route_eco_setup.done -nt 5_route_pre_clock.odb ]; then \
+		cp 5_route.odb 5_route_pre_clock.odb && rm -f 6_* 5_route_eco_clock.done; fi
+	if [ ! -f $(PROBE_RESULTS)/5_route_eco_clock.done ]; then \
+		NTM_EXTRACT_ODB=$(PROBE_RESULTS)/5_route_pre_clock.odb NTM_EXTRACT_SPEF=$(PROBE_RESULTS)/5_route_pre_clock.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
+		> $(PROBE_LOGS)/5_7_extract.log 2>&1 || { tail -n 20 $(PROBE_LOGS)/5_7_extract.log; exit 1; }; \
+		$(PROBE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_probe/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_7_eco_clock \
+			NTM_ECO_SPEF=$(PROBE_RESULTS)/5_route_pre_clock.spef NTM_ECO_CLOCK_SLEW=$(PROBE_CLOCK_SLEW_ECO) \
+			NTM_ECO_CLOCK_EARLY=$(PROBE_CLOCK_EARLY_ECO) NTM_ECO_HOLD_MARGIN=$(PROBE_CLOCK_ECO_HOLD_MARGIN) \
+			NTM_ECO_ROUTE_ITERATIONS=12 && \
+		touch $(PROBE_RESULTS)/5_route_eco_clock.done; fi
+	grep -E "FLW-09(18|2[3-8])" $(PROBE_LOGS)/5_7_eco_clock.log
+endif
+
 # The hold ECO runs only when asked for (PROBE_ECO=1): global route repairs hold with margin.
 PROBE_ECO ?= 0
-probe-final: probe-eco-setup
+probe-final: probe-eco-clock
 	$(PROBE_ORFS) finish
 
 probe-abstract: probe-final

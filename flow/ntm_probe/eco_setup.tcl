@@ -66,8 +66,10 @@ foreach inst $existing {
 }
 global_route -start_incremental
 
+# A driver may go up to six sizes. In run p28 net4447 runs from a BUFx2 around the register files, and its loads
+# read 386.8 ps behind the BUFx2, 305.8 ps behind a BUFx5 and 332.6 ps after that BUFx5's nets were routed again.
 foreach inst $slow_drivers {
-  for {set step 0} {$step < 3} {incr step} {
+  for {set step 0} {$step < 6} {incr step} {
     set cell [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
     if {![dict exists $stronger $cell]} {
       break
