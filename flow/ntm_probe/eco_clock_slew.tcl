@@ -125,9 +125,11 @@ foreach gate $early_gates {
   set clock_iterm [$gate_inst findITerm CLK]
   set pins [dict get $gate_pins $gate]
   for {set count 1} {$count <= 6 && $register_mean - [mean_arrival $pins] > $::env(NTM_ECO_CLOCK_EARLY) / 2.0} {incr count} {
+    # Plain names: nets named after an escaped instance name lost their parasitics in the SPEF (first try of s53)
     set above [$clock_iterm getNet]
-    set buffer [odb::dbInst_create $block $delay_master "clock_delay_${count}_$gate"]
-    set below [odb::dbNet_create $block "clock_delay_${count}_$gate"]
+    set index [expr {[llength $delay_buffers] + 1}]
+    set buffer [odb::dbInst_create $block $delay_master "clock_delay_$index"]
+    set below [odb::dbNet_create $block "clock_delay_net_$index"]
     $below setSigType CLOCK
     $clock_iterm disconnect
     [$buffer findITerm A] connect $above
