@@ -100,24 +100,25 @@ delay, so that the budgets hold on the chip as they do in sign-off.
      - fabric_clk insertion delay
    * - SS
      - 573.0 ps
-     - 347.8 / 338.0 ps
-     - 259.0 / 249.9 ps
+     - 347.8 / 344.1 ps
+     - 254.2 / 253.9 ps
      - 141.6 ps
    * - TT
      - 462.0 ps
-     - 282.5 / 275.9 ps
-     - 204.2 / 194.9 ps
+     - 282.5 / 280.2 ps
+     - 199.4 / 199.1 ps
      - 103.3 ps
    * - FF
      - 403.5 ps
-     - 247.8 / 243.0 ps
-     - 172.8 / 163.7 ps
+     - 247.8 / 246.4 ps
+     - 168.2 / 168.0 ps
      - 83.4 ps
 
 The insertion delays are the specification's ("Levels, clocks and modes"): the mean arrival at the top's own
-registers of the routed tops of runs t32 (a0) and t33 (b0), with their own extracted parasitics and the routed
-probe views, midway between early and late. Both revisions give the same figures within 0.1 ps. The a0 top of the
-hand-off (t34) differs from t32 only in the threshold flavour of data cells. The hand-off SDC
+registers of the routed tops of runs t32 (a0) and t36 (b0), with their own extracted parasitics and the routed
+probe views, midway between early and late. Both revisions give the same noc_clk figures within 0.1 ps, and b0's
+fabric_clk reads 0.6 ps later. The a0 top of the hand-off (t35) differs from t32 only in the threshold flavour of
+data cells. The probes' columns are p28's and b10's views. The hand-off SDC
 resolves every budget against them (at the probe, less its revision's spine), and its header says so. The top's
 noc_clk port registers lie within 29.2 ps of the mean at SS and the fabric_clk port registers within 3.6 ps.
 
@@ -241,19 +242,19 @@ and chain 35 its fabric_clk flops, so no chain mixes clocks.
      - flops
    * - 0 to 31
      - noc_clk
-     - 1,628 or 1,629 each in a0 (p27), 1,665 or 1,666 in b0 (b9)
+     - 1,629 or 1,630 each in a0 (p28), 1,666 or 1,667 in b0 (b10)
    * - 32, 33, 34
      - noc_clk
-     - 1,083, 1,083, 1,084 (t34)
+     - 1,083, 1,083, 1,084 (t35, t36)
    * - 35
      - fabric_clk
-     - 138 (t34)
+     - 138 (t35, t36)
 
 In the shift mode scan_en and test_mode are 1 and both clocks run at 10 ns (100 MHz) on their own pins. In the
 func mode both are 0. scan_en is also the test enable of every clock gate. test_mode belongs to the scan port
 set of both levels but reaches no logic in either revision. The SDFH cell has only an inverted output, so each
 chain inverts once for every flop and inverter it passes: the pattern generator takes the parity of each chain
-from the netlist. Every chain shifts without a mismatch on the routed tops t34 and t33 with their own revision's
+from the netlist. Every chain shifts without a mismatch on the routed tops t35 and t36 with their own revision's
 routed probe in each instance (``make check-scan-top``).
 
 OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so with the shift SDC it leaves
@@ -280,30 +281,31 @@ at 3 mW. The top's figure holds the eight probes, each loaded with its own revis
      - run
    * - ntm_probe
      - a0
-     - 49.9 mW
-     - 0.74%
+     - 49.8 mW
+     - 0.70%
      - 1.5%
-     - s42 on p27
+     - s51 on p28
    * - ntm_top
      - a0
-     - 408.1 mW
+     - 407.5 mW
      - 1.04%
      - 1.5%
-     - s47 on t34
+     - s52 on t35
    * - ntm_probe
      - b0
      - 50.3 mW
-     - 0.53%
+     - 0.82%
      - 1.5%
-     - s39 and s45 on b9
+     - s55 on b10
    * - ntm_top
      - b0
-     - 411.3 mW
-     - 1.05%
+     - not read
+     - not read
      - 1.5%
-     - s41 on t33
+     - s56 on t36 read no probe power (t33: 411.3 mW, 1.05%)
 
-The two levels add to 1.78% in a0 and 1.58% in b0 on the worse rail, against 3%.
+The two levels add to 1.74% in a0 on the worse rail, against 3%. b0's top is read again with its probes' power
+once s56 runs again.
 
 Revision b0
 ===========
@@ -333,7 +335,7 @@ Hand-off timing
 ===============
 
 We read every hand-off SDC on the routed netlist of its level with its corner's SPEF in OpenSTA (``make handoff``):
-the probes of runs p27 (a0) and b9 (b0), and the tops of runs t34 and t33 with their own revision's probe views.
+the probes of runs p28 (a0) and b10 (b0), and the tops of runs t35 and t36 with their own revision's probe views.
 Every file reads; OpenSTA's check_setup names only the six asynchronous inputs (noc_rst_n, fabric_rst_n and
 xtrig_in), which the SDC times by set_max_delay, and in the shift mode the registers behind clock gates. The worst
 slacks are below (the shift figures leave out the registers behind clock gates, as above).
@@ -351,74 +353,74 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - a0
      - func
      - SS
-     - +12.2 ps
+     - +9.1 ps
      - +23.9 ps
    * - ntm_probe
      - a0
      - func
      - TT
-     - +230.5 ps
-     - +16.3 ps
+     - +228.0 ps
+     - +17.4 ps
    * - ntm_probe
      - a0
      - func
      - FF
-     - +289.8 ps
-     - +6.3 ps
+     - +271.5 ps
+     - +6.4 ps
    * - ntm_probe
      - a0
      - shift
      - SS
-     - +9,074.7 ps
-     - +23.9 ps
+     - +9,071.6 ps
+     - +32.2 ps
    * - ntm_probe
      - a0
      - shift
      - TT
-     - +9,293.0 ps
-     - +16.3 ps
+     - +9,290.5 ps
+     - +17.6 ps
    * - ntm_probe
      - a0
      - shift
      - FF
-     - +9,352.3 ps
-     - +6.3 ps
+     - +9,334.0 ps
+     - +6.4 ps
    * - ntm_probe
      - b0
      - func
      - SS
      - +11.4 ps
-     - +25.0 ps
+     - +18.5 ps
    * - ntm_probe
      - b0
      - func
      - TT
-     - +215.7 ps
-     - +14.1 ps
+     - +215.5 ps
+     - +14.4 ps
    * - ntm_probe
      - b0
      - func
      - FF
-     - +272.8 ps
-     - +4.0 ps
+     - +282.6 ps
+     - +0.3 ps
    * - ntm_probe
      - b0
      - shift
      - SS
      - +9,073.9 ps
-     - +27.7 ps
+     - +31.0 ps
    * - ntm_probe
      - b0
      - shift
      - TT
-     - +9,278.2 ps
-     - +14.1 ps
+     - +9,278.0 ps
+     - +17.3 ps
    * - ntm_probe
      - b0
      - shift
      - FF
-     - +9,335.3 ps
-     - +4.0 ps
+     - +9,345.1 ps
+     - +10.0 ps
    * - ntm_top
      - a0
      - func
@@ -429,14 +431,14 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - a0
      - func
      - TT
-     - +164.5 ps
+     - +164.6 ps
      - +21.7 ps
    * - ntm_top
      - a0
      - func
      - FF
-     - +257.6 ps
-     - +10.9 ps
+     - +257.7 ps
+     - +6.3 ps
    * - ntm_top
      - a0
      - shift
@@ -448,49 +450,49 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - shift
      - TT
      - +771.9 ps
-     - +22.3 ps
+     - +22.2 ps
    * - ntm_top
      - a0
      - shift
      - FF
      - +812.9 ps
-     - +13.4 ps
+     - +13.7 ps
    * - ntm_top
      - b0
      - func
      - SS
-     - +11.4 ps
+     - +11.8 ps
      - +35.9 ps
    * - ntm_top
      - b0
      - func
      - TT
-     - +163.7 ps
+     - +163.9 ps
      - +22.2 ps
    * - ntm_top
      - b0
      - func
      - FF
-     - +256.9 ps
-     - +8.1 ps
+     - +257.1 ps
+     - +9.1 ps
    * - ntm_top
      - b0
      - shift
      - SS
-     - +696.7 ps
+     - +696.6 ps
      - +38.0 ps
    * - ntm_top
      - b0
      - shift
      - TT
-     - +772.2 ps
+     - +772.1 ps
      - +22.2 ps
    * - ntm_top
      - b0
      - shift
      - FF
      - +813.1 ps
-     - +13.3 ps
+     - +13.2 ps
 
 Every file passes at every corner. The clock ports carry no driving cell, while the other inputs keep the mode's
 BUFx2, because the port delays count from the register arrival after the clock pin.
@@ -498,8 +500,9 @@ BUFx2, because the port delays count from the register arrival after the clock p
 Open items
 ==========
 
-- The a0 probe's utilization is 51.77% (run p27), over its 51% target.
-- Flat timing reads hold into the probes at least 11 ps worse than the top's own timing through the probe's views.
-  The a0 top keeps 20 ps of hold margin into the probes' pins for it (run t34); b0's top passes flat at +2.6 ps at
-  FF without that step.
+- The a0 probe's utilization is 51.38% (run p28), over its 51% target.
+- Flat timing reads hold across the probes' pins worse than the top's own timing through the probe's views. The a0
+  top keeps 20 ps of hold margin into the probes' pins for it, and still misses flat hold by 1.8 ps at FF on a
+  path from probe 3's cfg_rdata[19] into the top's input register (t35), where no cell can take a slower flavour.
+  b0's top (t36) passes flat at +0.3 ps at FF without that step.
 - The SRAM views are typical only and carry 10% of derate, so timing and power that rest on them are estimates.

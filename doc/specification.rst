@@ -58,8 +58,8 @@ Port budgets count from the mean arrival of each clock at the registers behind t
 them. That arrival is the strip's insertion delay, and chip integration must balance the NoC's own port registers
 to the noc_clk figure, so that the budgets hold on the chip and not only in sign-off. The figures below are the
 mean arrival at the top's own registers of the routed tops of runs t32 (a0)
-and t33 (b0), with their own extracted parasitics and the routed probe views, midway between early and late. The
-two revisions agree within 0.1 ps. The spine columns give the mean arrival at the probes' noc_clk pins, which
+and t36 (b0), with their own extracted parasitics and the routed probe views, midway between early and late. The
+two revisions agree within 0.1 ps at noc_clk and 0.6 ps at fabric_clk. The spine columns give the mean arrival at the probes' noc_clk pins, which
 differs between the revisions because each top is balanced to its own probe. Port registers at every level must
 lie within 30 ps of the mean.
 
@@ -74,17 +74,17 @@ lie within 30 ps of the mean.
    * - SS
      - 573.0 ps
      - 347.8 ps
-     - 338.0 ps
+     - 344.1 ps
      - 141.6 ps
    * - TT
      - 462.0 ps
      - 282.5 ps
-     - 275.9 ps
+     - 280.2 ps
      - 103.3 ps
    * - FF
      - 403.5 ps
      - 247.8 ps
-     - 243.0 ps
+     - 246.4 ps
      - 83.4 ps
 
 With the budgets counted from the clock pin instead, the trace outputs would keep under 90 ps for the tree and

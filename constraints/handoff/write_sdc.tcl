@@ -9,7 +9,7 @@ if {[llength $argv] != 5 || $level ni {ntm_probe ntm_top} || $mode ni {func shif
 # Both clocks take the specification's insertion delay (Levels, clocks and modes). The probe's registers see
 # noc_clk's less the spine of its revision, which ends at the probe's noc_clk pin.
 set noc_insertion {slow 573.0 typical 462.0 fast 403.5}
-set noc_spine {a0 {slow 347.8 typical 282.5 fast 247.8} b0 {slow 338.0 typical 275.9 fast 243.0}}
+set noc_spine {a0 {slow 347.8 typical 282.5 fast 247.8} b0 {slow 344.1 typical 280.2 fast 246.4}}
 set fabric_insertion {slow 141.6 typical 103.3 fast 83.4}
 
 set arrival(noc_clk) [dict get $noc_insertion $corner]
