@@ -1028,6 +1028,126 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 0; no drc marker, no LVS short
      - power 411.3 mW; IR drop 1.05%; mutants with no survivor; flat timing PASS at SS and FF
+   * - p28
+     - 1eacdc3 from synthesis, then c3ffc2b's Vt ECO (scan flops for hold) and slew step, 6 threads
+     - ntm_probe a0
+     - final, GDS, views
+     - +9.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - -3.7 at global route, -14.5 routed (0 after 10 passes), +10.4 after the Vt ECO (228 cells); net4447 to a BUFx12f by the slew step (14 nets routed again, 0); utilization 51.38%
+   * - b10
+     - 1eacdc3 and 14fd0d9 (scan stitch) from synthesis on a0's floorplan, then c3ffc2b's Vt ECO and clock step, 6 threads
+     - ntm_probe b0
+     - final, GDS, views
+     - +11.4
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - -12.9 at global route, 0 after 19 passes, +11.3 after the Vt ECO (336 cells); clock step: 2 leaf buffers moved, 6 delay and 17 hold buffers, 46 nets (0); register arrivals at SS 229.1 to 270.3 ps; utilization 53.01%
+   * - s49
+     - p28 before the slew step
+     - ntm_probe a0
+     - whole sign-off run: SIGNOFF FAIL, 28 passed; failed: electrical
+     - +10.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2 pins over the slew limit on net4447 (386.8 ps at SS)
+   * - s50
+     - b10 before the clock step, from the patched copy
+     - ntm_probe b0
+     - stopped after 22 checks, clocks failed
+     - +11.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - clock pin slew 66.6 ps at TT on 9 pins (limit 60)
+   * - s51
+     - c3ffc2b's flow, p28's build
+     - ntm_probe a0
+     - whole sign-off run: SIGNOFF PASS, 29 checks
+     - +9.1
+     - 0
+     - +6.4
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 49.8 mW; IR drop 0.70%; mutant survivors 20 and 107
+   * - t35
+     - t32's route to the lane Vt step, the hold Vt step on p28's views, p28's GDS
+     - ntm_top a0
+     - final, GDS
+     - +12.5
+     - 0
+     - +6.3
+     - 0
+     - 0 (no wire changed)
+     - 34 cells to slower flavours
+   * - s52
+     - t35's build
+     - ntm_top a0
+     - whole sign-off run: SIGNOFF PASS, 30 checks
+     - +12.5
+     - 0
+     - +6.3
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 407.5 mW; IR drop 1.04%; mutants 30 of 30, 20 of 20; flat timing PASS at SS (skew 66.2 ps), FAIL at FF (hold -1.8 ps at u_regs/g_rdata_input[3].rdata[19])
+   * - t36
+     - a0's route before the hold Vt step, balanced again to b10's views (``make top-final REV=b0``), b10's GDS
+     - ntm_top b0
+     - final, GDS
+     - +11.7
+     - 0
+     - +9.1
+     - 0
+     - 0 after the ECO route
+     - clock ECO: 145 cells, 2,735 nets routed again, spread 63.6 ps at SS; a first try on b10's views before the clock step ended at 105.0 ps
+   * - s53
+     - b10's build, from the patched copy
+     - ntm_probe b0
+     - whole sign-off run: SIGNOFF FAIL, 28 passed; failed: record
+     - +11.4
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - wire length 2.7579e+05 against b9's recorded 2.8533e+05; a first start had stopped at the parasitics of six delay nets with escaped names, renamed since
+   * - s54
+     - t36's build, from the patched copy
+     - ntm_top b0
+     - stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped so that its levels check would read s55, not s53
+   * - s55
+     - b10's build, from the patched copy, ``--record``
+     - ntm_probe b0
+     - whole sign-off run: SIGNOFF PASS, 28 checks
+     - +11.4
+     - 0
+     - +0.3
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 50.3 mW; IR drop 0.82%; mutant survivors 21 and 107; b0's figures written to runs/signoff.csv
+   * - s56
+     - t36's build, from the patched copy, ``ntm_top_b0.toml``, ``--record``
+     - ntm_top b0
+     - whole sign-off run: SIGNOFF FAIL, 28 passed; failed: levels
+     - +11.7
+     - 0
+     - +9.1
+     - 0
+     - 0; no drc marker, no LVS short
+     - started beside s55, which empties build/signoff/ntm_probe-b0 at its start, so the levels check found no probe run of this GDS and power (8.8 mW) left out the probes; mutants 30 of 30, 20 of 20; no drc marker or LVS short; flat timing on its netlists PASS at SS and FF (hold +0.3 ps at FF, skew 69.8 and 62.5 ps); its figures were not taken into runs/signoff.csv
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
@@ -1036,4 +1156,4 @@ Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_cloc
 ``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
 (t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
 end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26), ``t27_top.rst`` (t27, s34, t28, s35 and t29),
-``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33, s38 to s41), ``p27_probe.rst`` (p27, t34, s42 to s48).
+``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33, s38 to s41), ``p27_probe.rst`` (p27, t34, s42 to s48), ``p28_probe.rst`` (p28, b10, t35, t36, s49 to s56).

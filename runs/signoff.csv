@@ -15,18 +15,18 @@ ntm_probe-a0,timed_endpoints,27308
 ntm_probe-a0,wire_length_um,276701
 ntm_probe-b0,bench_tap_flits_per_cycle,2
 ntm_probe-b0,bench_trace_flits_per_cycle,1
-ntm_probe-b0,cell_area_um2,5434.18
+ntm_probe-b0,cell_area_um2,5489.76
 ntm_probe-b0,core_area_um2,16826.6
 ntm_probe-b0,die_area_um2,16922.5
 ntm_probe-b0,excepted_endpoints,0
 ntm_probe-b0,exceptions,4
-ntm_probe-b0,hold_slack_ns,0.003955
+ntm_probe-b0,hold_slack_ns,0.000252
 ntm_probe-b0,period_ns,0.9375
-ntm_probe-b0,power_mw,50.3099
-ntm_probe-b0,setup_slack_ns,0.011025
-ntm_probe-b0,synth_cells,29783
-ntm_probe-b0,timed_endpoints,27900
-ntm_probe-b0,wire_length_um,285329
+ntm_probe-b0,power_mw,50.2978
+ntm_probe-b0,setup_slack_ns,0.011365
+ntm_probe-b0,synth_cells,29587
+ntm_probe-b0,timed_endpoints,27914
+ntm_probe-b0,wire_length_um,275795
 ntm_top-a0,bench_tap_flits_per_cycle,2
 ntm_top-a0,bench_trace_flits_per_cycle,1
 ntm_top-a0,cell_area_um2,5228.81

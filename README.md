@@ -8,16 +8,16 @@ level (`ntm_top`) that holds the timestamp, the AHB-Lite register slave, the cro
 arbiter. Two revisions share one outline and one pin placement: `a0`, and `b0` with a CRC-16 of each read
 response's payload in its trace record.
 
-![ntm_probe routed, run p27](runs/p27_probe_routed.png)
+![ntm_probe routed, run p28](runs/p28_probe_routed.png)
 
-*The probe partition after detailed routing (run p27, 177.6 x 95.3 um, the frozen outline, signed off in run s42):
+*The probe partition after detailed routing (run p28, 177.6 x 95.3 um, the frozen outline, signed off in run s51):
 the trace buffers at the west and east edges, the register files north of center with a 4.32 um routing channel
 above them, the tap registers along the south edge.*
 
 ![ntm_top routed, run t32](runs/t32_top_routed.png)
 
-*The strip after detailed routing and its ECO steps (run t32, 1,505.95 x 102.87 um; t34 differs only in the
-threshold flavour of 944 cells): eight probes around the top
+*The strip after detailed routing and its ECO steps (run t32, 1,505.95 x 102.87 um; t35 differs only in the
+threshold flavour of data cells and in its probes): eight probes around the top
 region, with the north band above them and the tap pads in the south band below.*
 
 ## Targets and results
@@ -26,48 +26,50 @@ Figures are from the runs named, recorded in [runs/](runs/README.rst). The sign-
 are in [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`). The figures of this table come from
 these commits and runs:
 
-- Probes: p27 (a0; c9d3246's RTL, p26's stages to the tree, then 70129ae's global route with 35% slew margin, the
-  detailed route and the Vt ECO) and b9 (b0; 696015a), built from clean worktrees on a new build machine, put to
-  sign-off in s42 (a0) and s39 and s45 (b0, s45 with the trace case's full pairs in the bench). Rows that name p21,
-  b5 and their rebuilds keep those runs' figures.
-- Top: t34 (a0: t32's route, f01c8a0 to the lane step and 1230101 for the lane Vt step, then 4a2ef21's hold Vt
-  step on p27's views, with p27's GDS) and t33 (b0's top: t32's routed top before the hold Vt step, balanced again to
-  b9's views), put to sign-off in s47 and s48, read by flat timing with the probes' sign-off netlists, and measured
-  for insertion delay on t32 and t33 (run record t32; the hold Vt step changes no clock cell). Rows that name
-  earlier runs (t17, t21, t25, t30, t31) keep those runs' figures. Mutant and coverage figures of the top are from
-  t17's whole run (sources of 18ecced); s34, s35, s41, s47 and s48 passed both checks again.
-- Misses are listed in [signoff/pending](signoff/pending).
-- CI dry run of aa4b753 (a clean clone with an empty HOME): 10 passed, 0 failed. The commits after it change only
-  the README.
+- Probes: p28 (a0) and b10 (b0), both from synthesis on 1eacdc3's RTL with the flow of c3ffc2b (the Vt ECO with
+  scan flops, a0's slew step and b0's clock step), put to sign-off in s51 (a0) and s55 (b0). Rows that name p21,
+  b5 and their rebuilds keep those runs' figures. The runs were made in the main checkout, not in clean worktrees
+  (run record p28).
+- Top: t35 (a0: t32's route to the lane Vt step, then the hold Vt step on p28's views, with p28's GDS) and t36 (b0's
+  top: the same database before the hold Vt step, balanced again to b10's views by its clock ECO), put to sign-off
+  in s52 and s56, read by flat timing with the probes' sign-off netlists, and measured for insertion delay on t32
+  (a0; the hold Vt step changes no clock cell) and t36. Rows that name earlier runs (t17, t21, t25, t30, t31) keep
+  those runs' figures. Coverage figures of the top are from t17's whole run (sources of 18ecced); s52 and s56
+  passed the check again.
+- Misses are listed in [signoff/pending](signoff/pending). runs/signoff.csv holds s42's and s47's figures for a0
+  (s51 and s52 passed its record check against them), s55's for the b0 probe and s48's for the b0 top (s56's
+  power figure lacks the probes' power, below).
+- CI dry run of c3ffc2b (a clean clone with an empty HOME): 10 passed, 0 failed. The commits after it change the
+  documents, the hand-off SDC writer's b0 spine and the run records.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | bench_tap_flits_per_cycle | 2.0 | 2.0 (a0 and b0) | bench, workload run |
 | bench_trace_flits_per_cycle | 1.0 at the minimum credit count (13) | 1.0 at 13 credits; 0.9233 at 12, as the loop of 13 cycles gives | bench, workload run |
-| mutants | 26 of 30, 14 of 20 | top: no survivor in either revision; probe: 29 of 30, 19 of 20 in both revisions (survivors 19 and 107, listed below) | s47, s48; s42, s45 |
+| mutants | 26 of 30, 14 of 20 | top: no survivor in either revision (30 of 30, 20 of 20); probe: 29 of 30, 19 of 20 in a0 (survivors 20 and 107, listed below), b0 the same (survivors 21 and 107) | s52, s56; s51, s55 |
 | coverage | 90% of lines and branches | 100% of lines (1,026) and 99.461% of branches (369 of 371), with four points listed as left out | t17 sign-off |
 | trigger to freeze | 8 noc_clk cycles | last RAM write in T8 at the latest, 72 freezes | `make freeze-ram` |
 | window statistics | exact against a cycle model | 15,469 binned results, carries, saturation, wraps and clears | `make histogram-stats` |
-| probe size | about 24,000 cells | a0 28,149 cells, b0 29,783, at WINDOWS 2, flat | p27; b9 synthesis |
+| probe size | about 24,000 cells | a0 28,119 cells, b0 29,587, at WINDOWS 2, flat | p28; b10 synthesis |
 | probe outline (frozen) | die_area_um2 at most 16,923 | die 177.552 x 95.31 um (16,922 um2), core 177.552 x 94.77 um, in both revisions | p11, kept since; b5 |
 | probe timing after CTS, SS, OCV, scan | within 5% of 937.5 ps (-47 ps) | setup +0.4 ps, hold +9.2 ps (4,014 hold buffers) | p21 |
-| probe routed, sign-off timing | setup at SS, hold at SS and FF, with OCV | a0: setup +12.0 ps after the Vt ECO, hold +3.5 ps, worst slew 254.2 ps at SS against 320 ps; b0: setup +11.0 ps, hold +4.0 ps | s42 on p27; s39 and s45 on b9 |
-| probe routing | no marker | 0 in both revisions | p27, b9; s42, s45 |
-| probe utilization | 51% routed (a0), at most 56% (b0) | a0 51.77% (over, listed in pending), b0 52.68%, taps, tree and hold buffers counted (p26: 51.54%, p21: 50.83%) | p27; b9, `scripts/utilization.py` |
+| probe routed, sign-off timing | setup at SS, hold at SS and FF, with OCV | a0: setup +9.1 ps, hold +6.4 ps, no pin over the slew limit; b0: setup +11.4 ps, hold +0.3 ps at FF (a scan path in the histogram statistics) | s51 on p28; s55 on b10 |
+| probe routing | no marker | 0 in both revisions | p28, b10; s51, s55 |
+| probe utilization | 51% routed (a0), at most 56% (b0) | a0 51.38% (over, listed in pending), b0 53.01%, taps, tree and hold buffers counted (p27: 51.77%, p21: 50.83%) | p28; b10, `scripts/utilization.py` |
 | noc_clk skew in the probe | 5% of the period at port registers | port skew 19.7 ps against 46.9 ps; clock skew 56.9 ps; clock pin slew 23.5 ps at TT against 60 ps | p21, sign-off |
-| scan shift | every chain | probe a0: four chains of 1,628 and 1,629 flops; b0: four chains of 1,665 and 1,666; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p27; b9; t34 with p27 and t33 with b9, `make check-scan-top` |
-| probe power and IR drop | 1.5% per level | a0 49.9 mW, b0 50.3 mW; IR drop 0.74% (VDD) and 0.63% (VSS) in a0, 0.53% in b0 | s42; s39 |
-| SLVT share | at most 35% of cells | probe a0 6.6%, b0 5.9%, top 5.0% (a0 and b0) | p27; b9; t34, t33, `scripts/vt_mix.py` |
-| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins (5,922 shapes) identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b9 against p27; t33 against t34, `compare_revisions.py` |
+| scan shift | every chain | probe a0: four chains of 1,629 and 1,630 flops; b0: four chains of 1,666 and 1,667; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p28; b10; t35 with p28 and t36 with b10, `make check-scan-top` |
+| probe power and IR drop | 1.5% per level | a0 49.8 mW, b0 50.3 mW; IR drop 0.70% (VDD) and 0.63% (VSS) in a0, 0.71% (VDD) and 0.82% (VSS) in b0 | s51; s55 |
+| SLVT share | at most 35% of cells | probe a0 5.1%, b0 5.7%, top 5.0% (a0 and b0) | p28; b10; t35, t36, `scripts/vt_mix.py` |
+| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins (5,922 shapes) identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b10 against p28; t36 against t35, `compare_revisions.py` |
 | top size (own logic) | about 12,000 cells | 8,095 cells in the top region after placement, with port buffers, 2,760 lane repeaters and 996 head buffers in the bands and channels | t17, `scripts/channels.py` |
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
-| noc_clk and fabric_clk insertion delay (register arrival) | stated for integration | noc_clk 573.0 ps at SS, 462.0 at TT and 403.5 at FF at the top's own registers, the same in both revisions within 0.1 ps, of which the spine to the probes' pins 347.8, 282.5 and 247.8 ps (a0) and 338.0, 275.9 and 243.0 ps (b0); fabric_clk 141.6, 103.3 and 83.4 ps | t32, t33, extracted, `make top-clock-report` |
+| noc_clk and fabric_clk insertion delay (register arrival) | stated for integration | noc_clk 573.0 ps at SS, 462.0 at TT and 403.5 at FF at the top's own registers, the same in both revisions within 0.1 ps, of which the spine to the probes' pins 347.8, 282.5 and 247.8 ps (a0) and 344.1, 280.2 and 246.4 ps (b0); fabric_clk 141.6, 103.3 and 83.4 ps (b0 0.6 ps later) | t32, t36, extracted, `make top-clock-report` |
 | top global route | no overflow | 0, with 14,832 tap pads and 219 head relays; setup +65.0 ps and hold +4.8 ps after its repair (t30: +71.0 and +5.0) | t32 |
-| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0; the hold Vt step routes nothing; sign-off of t34 (s47), t33 (s48) and p27 (s42): no rule violation, drc marker or LVS short | t32, t33, t34; s42, s47, s48 |
-| top routed timing | setup at SS, hold at SS and FF | a0 (t34): setup +12.4 ps, hold +10.9 ps, no pin over the slew limit, power 408.1 mW (t32 before the hold Vt step, s43: +12.5 and +3.7 ps). b0 (t33): setup +11.4 ps, hold +8.1 ps, no pin over the slew limit, power 411.3 mW | s47 on t34; s48 on t33 |
-| top IR drop | 1.5% per level | a0 1.04% (VSS) and 0.95% (VDD); b0 1.05% | s47; s48 |
-| noc_clk skew across the hierarchy | 100 ps | a0 (t34 with s47's and s42's netlists): skew 84.1 ps at SS and 77.8 ps at FF over 55,394 register pins; flat setup +11.8 ps at SS and +257.6 at FF, hold +25.6 ps at SS and +4.2 at FF: PASS at both corners (t32 before the hold Vt step missed hold by 1.4 ps at FF). b0 (t33 with s48's and s39's netlists): skew 66.7 ps at SS and 63.1 ps at FF over 56,586 register pins; flat setup +11.4 ps at SS and +256.8 at FF, hold +24.4 ps at SS and +2.6 at FF: PASS at both corners | t34 and t33 with their sign-off netlists, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (28 checks); probe b0: SIGNOFF PASS (28 checks); top a0: SIGNOFF PASS (29 checks); top b0: SIGNOFF PASS (29 checks) | s42; s39 and s45; s47; s48; [signoff/pending](signoff/pending) |
+| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0 (t36); the hold Vt step routes nothing; sign-off of t35 (s52), t36 (s56) and the probes (s51, s55): no rule violation, drc marker or LVS short | t32, t35, t36; s51, s52, s55, s56 |
+| top routed timing | setup at SS, hold at SS and FF | a0 (t35): setup +12.5 ps, hold +6.3 ps, no pin over the slew limit, power 407.5 mW. b0 (t36): setup +11.7 ps, hold +9.1 ps, no pin over the slew limit; its power was not read with the probes' (s56, below) | s52 on t35; s56 on t36 |
+| top IR drop | 1.5% per level | a0 1.04% (VSS) and 0.95% (VDD); b0 not measured with the probes' power (s56 read 0.67% without it) | s52; s56 |
+| noc_clk skew across the hierarchy | 100 ps | a0 (t35 with s52's and s51's netlists): skew 66.2 ps at SS and 67.8 ps at FF over 55,418 register pins; flat setup +9.1 ps at SS and +257.7 at FF, hold +22.8 ps at SS and **-1.8 ps at FF** (u_regs/g_rdata_input[3].rdata[19], from probe 3's cfg_rdata[19]): FAIL at FF, listed in pending. b0 (t36 with s56's and s55's netlists): skew 69.8 ps at SS and 62.5 ps at FF over 56,610 register pins; flat setup +11.4 ps at SS and +257.1 at FF, hold +15.7 ps at SS and +0.3 at FF: PASS at both corners | t35 and t36 with their sign-off netlists, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (28 checks); top a0: SIGNOFF PASS (30 checks); top b0: SIGNOFF FAIL (28 passed, levels failed: s56 ran beside s55, which had emptied the probe's run folder when s56 looked for it; not run again) | s51; s55; s52; s56; [signoff/pending](signoff/pending) |
 
 ## Status
 
@@ -79,9 +81,12 @@ both levels of both revisions, with every level signed off again (s42, s45, s47 
 at SS and FF in both revisions; the a0 probe's slew pins (35% slew margin at global route, p27); the insertion
 delays restated from the routed tops of both revisions; the hand-off SDCs without a driving cell on the clock
 ports; the b0 CRC mutant survivors (the trace case's full pairs); the documents' points of the last review of the
-interface and the specification. Open: the a0 probe's utilization (51.77% against 51%, signoff/pending), the probe's
-mutant survivors 19 and 107, b0's probe built by an older flow (b9), make signoff from a clean checkout and the
-release, each below.
+interface and the specification; the histogram reads after a clear (1eacdc3, with the bench's hist_clear_readout
+check), with both probes built again from synthesis on the current flow (p28, b10) and both tops on their views
+(t35, t36), signed off in s51, s52 and s55; b0's top is not signed off (s56, levels, below). Open: flat timing of a0 at FF (hold -1.8 ps into the top's
+cfg_rdata input register of probe 3, signoff/pending), b0's top sign-off (s56 to be run again after its probe's run), the a0 probe's utilization (51.38% against 51%,
+signoff/pending), the probe's mutant survivors 20 and 107, make signoff from a clean checkout and the release,
+each below.
 
 
 - RTL. The RTL was frozen at 0524d00. Three changes came since, each asked for by a report. A review of the AHB-Lite
@@ -111,11 +116,12 @@ release, each below.
   off in s24 and s25, and again at 3bf95a1 in s26 and s27), and p23 and b7 from 4dd9f8c, with s28 giving SIGNOFF
   PASS ntm_probe-a0 (29 checks). p24 and b8 (b7204b8) were signed off in s29 and s30, and their views were written
   again with 752f87d (no driving cell on the clock pin). On the current machine the probes were built again on the
-  histogram's mended RTL, as p26 (routed again as p27) and b9 (run records t32 and p27), with figures of their own. b0 is built by make as an
+  histogram's mended RTL, as p26 (routed again as p27) and b9 (run records t32 and p27), and again from synthesis
+  on the readout mend as p28 and b10 (run record p28), with figures of their own. b0 is built by make as an
   ECO on the a0 probe: the patched netlist goes into a0's floorplan database (outline, pins, macros, taps and grid) and through a0's stages, with the [frozen] pins, pin
-  order and outline unchanged against a0. b9's hold passes by 4.0 ps (b8's by 0.5 ps, on a trace buffer input whose view is
-  typical-only). The probe's timing views are written one corner a session and without a driving cell on the clock
-  port.
+  order and outline unchanged against a0. b10's hold passes by 0.3 ps at FF, on a scan path between the
+  histogram's statistics banks. The probe's timing views are written one corner a session and without a driving
+  cell on the clock port.
 - Top. t21 is the best routed top and the first with the broadcast stage: the stage registers are placed above
   their probe pins before the scan stitch and every lane ends at a repeater at the top region's edge (c05ff7c),
   which took the north band from 7,029 to 3,335 cells, and its clock ECO, with a retry on DRT-1231, routed to no
@@ -179,29 +185,35 @@ release, each below.
   setup paths and gives a lane still over the slew limit a stronger driver (1230101), which took trig_event of
   u_probe_7 from -13.3 ps to over +10 ps and the last lane from 322.8 ps under 300 ps. b0's top (t33) is t32
   balanced again to b9's views.
+- p28, b10, t35 and t36 (run record p28): the readout mend (1eacdc3) took both probes through synthesis again. Each
+  kept a hold miss on a flop-to-scan-input path, which the Vt ECO now takes by swapping scan flops too; a0 kept one
+  slow net round both register files, which the setup ECO's slew step, on for a0, fixed with a BUFx12f; b0 kept a
+  leaf buffer far from its registers and a gate copy that clocked 13 registers 74 ps early, which b0's new clock
+  step (eco_clock_slew.tcl) fixed. The scan stitch now ends a chain whose last two flops are gated on its last
+  free flop (14fd0d9). t35 runs a0's hold Vt step again on p28's views; t36 balances a0's route again to b10's
+  views.
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
 - Hand-off. `make handoff REV=a0` (or `REV=b0`) writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and
   stand-alone SDCs per mode and corner, of both levels; the integration notes (doc/) go with them. The SDCs put no
-  driving cell on the clock ports (0f345a8). Both revisions' hand-offs were written and read on p27, b9, t34 and
-  t33, and every SDC passes at every corner (integration notes, "Hand-off timing"). `make signoff` builds both
+  driving cell on the clock ports (0f345a8). Both revisions' hand-offs were written and read on p28, b10, t35 and
+  t36, and every SDC passes at every corner (integration notes, "Hand-off timing"). `make signoff` builds both
   revisions of both levels and fails unless every level gives SIGNOFF PASS and every own check passes; it has not
   been run whole.
 - The final outlines stand: probe die 177.552 x 95.31 um, core 177.552 x 94.77 um; top die and core
   1,505.952 x 102.87 um.
-- Mutant survivors in the probe's draw (p19 and p21): 19 (`u_counter.interval_next[30]` stuck at 0, bit 30 of an
-  interval count) and 107 (`~count_enable` stuck at 1 in the histogram's soft read, numbered 106 in p16's
-  draw). No bench that the sign-off command accepts can kill them:
-  - 19 needs an interval of 2^30 events, one a cycle at most, about 13 hours of simulation at the bench's 23,000
+- Mutant survivors in the probe's draw (s51): 20 (`u_counter.interval_next[30]` stuck at 0, bit 30 of an
+  interval count, numbered 19 in earlier draws) and 107 (`~count_enable` stuck at 1 in the histogram's soft read).
+  No bench that the sign-off command accepts can kill them:
+  - 20 needs an interval of 2^30 events, one a cycle at most, about 13 hours of simulation at the bench's 23,000
     cycles a second. No register loads the interval counts (INTERVAL and clear_counters restart them at 0), the
     command rejects a bench that reaches into the design, and its mutants run a flattened netlist in which those
     registers have no name. The same case with bit 16 stuck at 0 fails the bench, so the counts are checked at
     full width.
-  - 107 changes only a bin read issued one to three cycles after the CTRL write that stops counting, before that
-    write is acknowledged, and the configuration bus allows one access at a time. A side-by-side probe bench of
-    the real and the mutated RTL (outside the repository) showed the difference only for such reads. A read issued
-    in the acknowledge cycle samples the fresh word with no cycle to spare; the specification does not say how soon
-    after counting stops the bins may be read.
+  - 107 lets the soft read run while counting. With the readout mend, the only difference is a word that a read
+    issued one to three cycles after the CTRL write that stops counting returns in place of 0 (specification,
+    "Histogram"), and the configuration bus allows one access at a time, so such a read cannot be issued. This is
+    reasoning only; the earlier side-by-side probe bench ran on the RTL before the mend.
 - The top's draw of t10 and t11 had two survivors, 0 (the upper half's carry of u_probe_2's window-1 hit count,
   stuck at 1) and 99 (in u_probe_4's histogram, take_t6 set after every cycle without a take, which shows only
   once a window's latency sum passes 2^24). A full-load run of 138,000 cycles after the quiet noc reset, whose
@@ -217,25 +229,27 @@ release, each below.
   the whole run s48 too).
   They write CTRL bit 4 on every probe, where the other cases turn the CRC on in probes 1, 2, 5 and 6 only, and put
   a full RSP record without payload beside a full REQ record with payload, the pair in which 23 drops the CRC. The
-  probe's draw is unchanged in both revisions, with 19 (20 in b0) and 107 left as above.
-- b9 was built by the probe flow of 696015a. The probe's Vt ECO changes since (hold rounds and scan flop swaps,
-  dce9b06), the setup ECO stage and the 35% slew margin at global route (70129ae) were not run on it, so a rebuild
-  of b0 from the current flow can differ from b9. b0's top (t33) does not run the hold Vt step; its flat hold passes
-  at +2.6 ps at FF.
-- The a0 top's clock ECO balanced to p25's views. Read with p27's views, t32 gave the same setup and hold as with
-  p26's (+12.5 and +3.7 ps), so its clock ECO and lane steps were not run again (run record p27).
-- Flat timing reads hold into the probes at least 11 ps worse than the top's own timing through the probe's views
-  (t32 with p27: -1.4 ps at FF at three tap timestamp registers, where the top read over +10 ps). The top's hold
-  Vt step keeps 20 ps of hold margin into probe pins to cover it; where the two timings part was not traced.
+  probe's draw in s51 left 20 and 107 as above; b0's in s55 left the same two (numbered 21 and 107).
+- The a0 top's clock ECO balanced to p25's views. Read with p28's views, t34's route gave setup +12.4 ps and hold
+  +5.8 ps, so its clock ECO and lane steps were not run again; only the hold Vt step was (t35).
+- Flat timing reads hold across the probes' pins worse than the top's own timing through the probe's views (t32
+  with p27: -1.4 ps at FF at three tap timestamp registers, where the top read over +10 ps; t35 with p28: -1.8 ps
+  at FF at u_regs/g_rdata_input[3].rdata[19], from probe 3's cfg_rdata[19] through the probe's output buffer and
+  one lane head that is already RVT, so the hold Vt step has no cell to swap there). The top's hold Vt step keeps
+  20 ps of hold margin into probe pins and 10 ps elsewhere; where the two timings part was not traced. The miss
+  stands in signoff/pending.
+- b10's sign-off hold is +0.3 ps at FF (a scan path from u_histogram.g_statistics[1].maximum[23] into
+  g_statistics[0].minimum[26]), where the clock step's own timing read +10 ps.
+- b10's delay nets were renamed on the routed database to the names that eco_clock_slew.tcl now gives, after a
+  first sign-off found them without parasitics; a rebuild runs the step with those names from the start and has not
+  been run that way. t36 was balanced to b10's views before the step's last hold repair, which left the register
+  arrivals within 0.1 ps.
+- The histogram readout check (hist_clear_readout) reads each register in the third cycle after a clear ends,
+  but no AHB-Lite read can land in the first two (a fabric_clk period is about 4.3 noc_clk cycles), and no access
+  can reach the reads of 0 after counting stops, so that part of 1eacdc3 is not exercised by the bench.
 - ECO scripts that the current layout does not need stay in the tree and out of the default build: the probe's
   hold ECO (`flow/common/eco_hold.tcl`, `make probe-eco-vt PROBE_ECO=1`, last run at 3d77774 in p19e, whose
-  route did not converge), and the slew step of the probe's setup ECO (`eco_setup.tcl`, `PROBE_ECO_SLEW`, 88fb192, off since
-  7c53f83), whose route did not converge on p26. p27 meets the slew limit without it.
-- HIST_READS and HIST_WRITES return the words as they stood before a histogram clear for the three cycles after
-  the clear ends (cycles p + 129 to p + 131 after the pulse cycle p), because the read word is taken again only by
-  the next soft read. STATUS.hist_busy has fallen by then. This was seen in a stand-alone simulation of the probe
-  outside the repository. By reasoning only, a read through the AHB-Lite slave after a poll of STATUS comes later
-  than that, since each access crosses into noc_clk, but at the probe's configuration bus it can come within them.
+  route did not converge). The setup ECO's slew step runs in a0 only (c3ffc2b) and the clock step in b0 only.
 - hist_clear_binning sweeps probe 0, window 0 and a read only, and its offsets count from the fabric_clk edge
   that takes the write data, which is where this slave starts the crossing.
 - An AHB access in progress when a fabric reset reaches the slave ends with OKAY in the first reset cycle, whether
