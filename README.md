@@ -39,8 +39,8 @@ these commits and runs:
 - Misses are listed in [signoff/pending](signoff/pending). runs/signoff.csv holds s42's and s47's figures for a0
   (s51 and s52 passed its record check against them), s55's for the b0 probe and s48's for the b0 top (s56's
   power figure lacks the probes' power, below).
-- CI dry run of c3ffc2b (a clean clone with an empty HOME): 10 passed, 0 failed. The commits after it change the
-  documents, the hand-off SDC writer's b0 spine and the run records.
+- CI dry run of 501338f (a clean clone with an empty HOME): 10 passed, 0 failed. The commit after it changes only
+  this line.
 
 | target | specification | measured | run |
 |---|---|---|---|
