@@ -89,7 +89,7 @@ signoff/pending), the probe's mutant survivors 20 and 107, make signoff from a c
 each below.
 
 
-- RTL. The RTL was frozen at 0524d00. Three changes came since, each asked for by a report. A review of the AHB-Lite
+- RTL. The RTL was frozen at 0524d00. Four changes came since, each asked for by a report. A review of the AHB-Lite
   reset (design review DR-18, 59dd58c): the slave drives HREADYOUT high with OKAY in reset, keeps an address phase
   taken in the last edges of its reset (DR-13) and serves it, or refuses it with ERROR if the slave is still in
   reset three edges later, and after the reset an access waits in its data phase until the crossing is ready.
@@ -111,6 +111,10 @@ each below.
   The third (c9d3246) is in the histogram: a response whose binning is decided in the pulse cycle of a clear is
   unbinned, as the specification's "Histogram" states. The bench's hist_clear_binning check (34 offsets around a
   CTRL write that starts counting and clears) fails on the RTL before it, in a0 and b0.
+  The fourth (1eacdc3) is in the histogram's software read: HIST_READS and HIST_WRITES read 0 until a settled soft
+  read has loaded the readout, which is the first three cycles after a clear ends or counting stops, four after a
+  response binned in the cycle before the last cycle of counting and five after one binned in the last
+  (specification, "Histogram"). The bench's hist_clear_readout check fails on the RTL before it, in a0 and b0.
 - Probes. The build machine has been replaced four times since the probes were first signed off. The first three
   times both probes were built again from a clean checkout at fixed thread counts with the same figures: p22 and b6 (signed
   off in s24 and s25, and again at 3bf95a1 in s26 and s27), and p23 and b7 from 4dd9f8c, with s28 giving SIGNOFF
@@ -244,9 +248,11 @@ each below.
   first sign-off found them without parasitics; a rebuild runs the step with those names from the start and has not
   been run that way. t36 was balanced to b10's views before the step's last hold repair, which left the register
   arrivals within 0.1 ps.
-- The histogram readout check (hist_clear_readout) reads each register in the third cycle after a clear ends,
-  but no AHB-Lite read can land in the first two (a fabric_clk period is about 4.3 noc_clk cycles), and no access
-  can reach the reads of 0 after counting stops, so that part of 1eacdc3 is not exercised by the bench.
+- The histogram readout check (hist_clear_readout) reads each register in the third cycle after a clear ends. At
+  the bench's clocks no AHB-Lite read lands in the first two cycles after a clear, and no AHB-Lite read reaches the
+  reads of 0 after counting stops. At the probe's configuration bus a read issued in the cycle after the cfg_ack of
+  the write that stops counting does, after a response binned in the last cycle of counting. No check of the
+  project's benches makes such a read, so those reads of 1eacdc3 are not exercised.
 - ECO scripts that the current layout does not need stay in the tree and out of the default build: the probe's
   hold ECO (`flow/common/eco_hold.tcl`, `make probe-eco-vt PROBE_ECO=1`, last run at 3d77774 in p19e, whose
   route did not converge). The setup ECO's slew step runs in a0 only (c3ffc2b) and the clock step in b0 only.
