@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_WORK) NTM_PROBE_VIEWS=$(TOP_PROBE_VIEWS) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(REV) NTM_REVISION=$(REV) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-lanes top-eco-lane-vt top-eco-hold-vt top-final top-early \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-lanes top-eco-lane-vt top-eco-hold-vt top-eco-hold-probe top-final top-early \
 	top-clock-report top-congestion
 
 # The top needs the probe's abstract. A missing view stops here rather than in synthesis.
@@ -134,6 +134,28 @@ top-eco-hold-vt: top-eco-lane-vt
 		touch $(TOP_RESULTS)/5_route_hold_vt.done; fi
 	grep -E "^(Vt ECO|worst slack|tns)" $(TOP_LOGS)/5_7_eco_hold_vt.log
 
+# Paths out of a probe read worse in flat timing than through the probe's views: in run t35 flat timing missed hold
+# by 1.8 ps at FF at u_regs/g_rdata_input[3].rdata[19], where the top's own timing passed, and the one top cell on
+# the path was already RVT; the top's own timing read +6.3 ps there, and 8.1 to 8.2 ps above flat timing at the
+# next two endpoints of probe 3's read data. Top register inputs whose hold from a probe is under TOP_ECO_HOLD_MARGIN_FROM_PROBE ps
+# at FF take delay buffers just ahead of them, and only their nets are routed again (eco_hold_probe.tcl). The
+# database before the step stays as 5_route_pre_hold_probe.odb.
+TOP_ECO_HOLD_MARGIN_FROM_PROBE ?= 16
+top-eco-hold-probe: top-eco-hold-vt
+	cd $(TOP_RESULTS) && if [ ! -f 5_route_pre_hold_probe.odb ] || [ 5_route_hold_vt.done -nt 5_route_pre_hold_probe.odb ]; then \
+		cp 5_route.odb 5_route_pre_hold_probe.odb && rm -f 6_* 5_route_hold_probe.done; fi
+	if [ ! -f $(TOP_RESULTS)/5_route_hold_probe.done ]; then \
+		NTM_EXTRACT_ODB=$(TOP_RESULTS)/5_route_pre_hold_probe.odb NTM_EXTRACT_SPEF=$(TOP_RESULTS)/5_route_pre_hold_probe.spef \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -no_splash flow/common/extract.tcl \
+		> $(TOP_LOGS)/5_8_extract.log 2>&1 || { tail -n 20 $(TOP_LOGS)/5_8_extract.log; exit 1; }; \
+		rm -f $(TOP_RESULTS)/6_*; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ntm_top/eco_hold_probe.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_probe \
+			NTM_ECO_SPEF=$(TOP_RESULTS)/5_route_pre_hold_probe.spef \
+			NTM_ECO_HOLD_MARGIN_FROM_PROBE=$(TOP_ECO_HOLD_MARGIN_FROM_PROBE) NTM_ECO_HOLD_PROBE_SETUP=20 \
+			NTM_ECO_HOLD_PROBE_CELL=BUFx2_ASAP7_75t_L NTM_ECO_HOLD_PROBE_MAX=3 && \
+		touch $(TOP_RESULTS)/5_route_hold_probe.done; fi
+	grep -E "FLW-(0918|10(04|09|10|11))" $(TOP_LOGS)/5_8_eco_hold_probe.log
+
 # The GDS merges the routed probe's own. Without it the top stops at 6_final.odb.
 TOP_PROBE_GDS ?= $(TOP_PROBE_VIEWS)/6_final.gds
 ifeq ($(REV),b0)
@@ -165,7 +187,7 @@ top-final:
 		touch $(TOP_RESULTS)/5_route_eco.done; fi
 	test -f $(TOP_RESULTS)/6_final.gds || { $(TOP_ORFS) do-finish && $(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) do-gds; }
 else
-top-final: top-eco-hold-vt
+top-final: top-eco-hold-probe
 ifneq ($(wildcard $(TOP_PROBE_GDS)),)
 	$(TOP_ORFS) NTM_PROBE_GDS=$(TOP_PROBE_GDS) finish
 else

@@ -9,15 +9,7 @@ source $::env(NTM_ROOT)/flow/ntm_top/eco_route.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted in a session of its own (flow/common/extract.tcl) and read for each corner
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(NTM_ECO_SPEF)
-}
-proc report_eco {label} {
-  utl::info FLW 918 [format "%s: setup %.1f ps (total %.1f ps), hold %.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
+eco_read_parasitics
 report_eco "Routed"
 
 # EARLY CLOCK GATES
@@ -101,16 +93,7 @@ if {![llength $moves] && ![llength $early_gates]} {
 
 # MOVE
 # Every other cell is locked, so detailed placement legalizes the moved buffers alone
-remove_fillers
-set existing {}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend existing $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
+lassign [eco_lock_existing] before existing
 global_route -start_incremental
 foreach move $moves {
   lassign $move driver x y
@@ -163,20 +146,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set touched [$net getName] $net
-  }
-}
+set touched [eco_touched_nets $changed]
 foreach move $moves {
   lassign [[lindex $move 0] getLocation] x y
   utl::info FLW 925 [format "%s moved to %.2f %.2f um" [[lindex $move 0] getName] [$block dbuToMicrons $x] \

@@ -10,15 +10,7 @@ source $::env(NTM_ROOT)/flow/ntm_top/eco_route.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted in a session of its own (flow/common/extract.tcl) and read for each corner
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(NTM_ECO_SPEF)
-}
-proc report_eco {label} {
-  utl::info FLW 918 [format "%s: setup %.1f ps (total %.1f ps), hold %.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
+eco_read_parasitics
 report_eco "Routed"
 
 # SLEW
@@ -52,18 +44,7 @@ if {![llength $slow_drivers] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >=
 }
 
 # ECO SCOPE
-remove_fillers
-set before [dict create]
-set existing {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend existing $inst
-  }
-}
-foreach inst $existing {
-  $inst setPlacementStatus LOCKED
-}
+lassign [eco_lock_existing] before existing
 global_route -start_incremental
 
 # A driver may go up to six sizes. In run p28 net4447 runs from a BUFx2 around the register files, and its loads

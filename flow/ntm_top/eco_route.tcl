@@ -1,3 +1,55 @@
+# PARASITICS AND SLACK
+# The ECO's extraction is made in a session of its own (flow/common/extract.tcl), since a database written after
+# extraction loses wire segments, and read for each corner, since one read serves only the first.
+proc eco_read_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(NTM_ECO_SPEF)
+  }
+}
+
+# Worst setup, total setup and worst hold as this session's timing reads them (ps)
+proc report_eco {label} {
+  utl::info FLW 918 [format "%s: setup %.1f ps (total %.1f ps), hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# ECO SCOPE
+# Fillers go and the placed cells are locked, so that only new and resized cells are legalized. Returns each cell's
+# master before the ECO, by cell name, and the locked cells, which the ECO sets PLACED again after legalizing.
+proc eco_lock_existing {} {
+  remove_fillers
+  set before [dict create]
+  set existing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend existing $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return [list $before $existing]
+}
+
+# The nets of the changed cells, and every net of two pins or more without wires, by name
+proc eco_touched_nets {changed} {
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
+    }
+  }
+  return $touched
+}
+
 # DETAILED ROUTE OF AN ECO
 # The routed top's ECO stages (eco_clock.tcl, eco_lanes.tcl) end with a detailed route of the whole database, in
 # which only the nets without wires are routed anew. A pin without an access point (DRT-1231) stops the router,
