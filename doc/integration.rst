@@ -117,8 +117,8 @@ delay, so that the budgets hold on the chip as they do in sign-off.
 The insertion delays are the specification's ("Levels, clocks and modes"): the mean arrival at the top's own
 registers of the routed tops of runs t32 (a0) and t36 (b0), with their own extracted parasitics and the routed
 probe views, midway between early and late. Both revisions give the same noc_clk figures within 0.1 ps, and b0's
-fabric_clk reads 0.6 ps later. The a0 top of the hand-off (t35) differs from t32 only in the threshold flavour of
-data cells. The probes' columns are p28's and b10's views. The hand-off SDC
+fabric_clk reads 0.6 ps later. The a0 top of the hand-off (t37) differs from t32 only in the threshold flavour of
+data cells and in 23 delay buffers on data inputs of its registers. The probes' columns are p28's and b10's views. The hand-off SDC
 resolves every budget against them (at the probe, less its revision's spine), and its header says so. The top's
 noc_clk port registers lie within 29.2 ps of the mean at SS and the fabric_clk port registers within 3.6 ps.
 
@@ -245,16 +245,16 @@ and chain 35 its fabric_clk flops, so no chain mixes clocks.
      - 1,629 or 1,630 each in a0 (p28), 1,666 or 1,667 in b0 (b10)
    * - 32, 33, 34
      - noc_clk
-     - 1,083, 1,083, 1,084 (t35, t36)
+     - 1,083, 1,083, 1,084 (t37, t36)
    * - 35
      - fabric_clk
-     - 138 (t35, t36)
+     - 138 (t37, t36)
 
 In the shift mode scan_en and test_mode are 1 and both clocks run at 10 ns (100 MHz) on their own pins. In the
 func mode both are 0. scan_en is also the test enable of every clock gate. test_mode belongs to the scan port
 set of both levels but reaches no logic in either revision. The SDFH cell has only an inverted output, so each
 chain inverts once for every flop and inverter it passes: the pattern generator takes the parity of each chain
-from the netlist. Every chain shifts without a mismatch on the routed tops t35 and t36 with their own revision's
+from the netlist. Every chain shifts without a mismatch on the routed tops t37 and t36 with their own revision's
 routed probe in each instance (``make check-scan-top``).
 
 OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so with the shift SDC it leaves
@@ -290,7 +290,7 @@ at 3 mW. The top's figure holds the eight probes, each loaded with its own revis
      - 407.5 mW
      - 1.04%
      - 1.5%
-     - s52 on t35
+     - s58 on t37
    * - ntm_probe
      - b0
      - 50.3 mW
@@ -299,13 +299,12 @@ at 3 mW. The top's figure holds the eight probes, each loaded with its own revis
      - s55 on b10
    * - ntm_top
      - b0
-     - not read
-     - not read
+     - 411.2 mW
+     - 1.05%
      - 1.5%
-     - s56 on t36 read no probe power (t33: 411.3 mW, 1.05%)
+     - s57 on t36
 
-The two levels add to 1.74% in a0 on the worse rail, against 3%. b0's top is read again with its probes' power
-once s56 runs again.
+The two levels add to 1.74% in a0 and 1.87% in b0, taking each level's worse rail, against 3%.
 
 Revision b0
 ===========
@@ -335,7 +334,7 @@ Hand-off timing
 ===============
 
 We read every hand-off SDC on the routed netlist of its level with its corner's SPEF in OpenSTA (``make handoff``):
-the probes of runs p28 (a0) and b10 (b0), and the tops of runs t35 and t36 with their own revision's probe views.
+the probes of runs p28 (a0) and b10 (b0), and the tops of runs t37 and t36 with their own revision's probe views.
 Every file reads; OpenSTA's check_setup names only the six asynchronous inputs (noc_rst_n, fabric_rst_n and
 xtrig_in), which the SDC times by set_max_delay, and in the shift mode the registers behind clock gates. The worst
 slacks are below (the shift figures leave out the registers behind clock gates, as above).
@@ -438,7 +437,7 @@ slacks are below (the shift figures leave out the registers behind clock gates, 
      - func
      - FF
      - +257.7 ps
-     - +6.3 ps
+     - +10.9 ps
    * - ntm_top
      - a0
      - shift
@@ -501,8 +500,9 @@ Open items
 ==========
 
 - The a0 probe's utilization is 51.38% (run p28), over its 51% target.
-- Flat timing reads hold across the probes' pins worse than the top's own timing through the probe's views. The a0
-  top keeps 20 ps of hold margin into the probes' pins for it, and still misses flat hold by 1.8 ps at FF on a
-  path from probe 3's cfg_rdata[19] into the top's input register (t35), where no cell can take a slower flavour.
-  b0's top (t36) passes flat at +0.3 ps at FF without that step.
+- Flat timing reads hold across the probes' pins about 8 ps worse than the top's own timing through the probe's
+  views. The tops keep 20 ps of hold margin into the probes' pins for it, and a0's top 16 ps on paths out of a
+  probe (delay buffers on 18 inputs of probe 3's read data, t37); flat timing then passes at SS and FF in both
+  revisions, at +6.4 ps (a0) and +0.3 ps (b0) at FF, both on scan paths inside the probes. An integrator who
+  times the strip through the probe views should keep the same margins.
 - The SRAM views are typical only and carry 10% of derate, so timing and power that rest on them are estimates.

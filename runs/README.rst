@@ -2,8 +2,9 @@
 Runs
 ====
 
-Each run was made from a clean worktree of the commit named, with its own build folder, so that edits during a
-run could not leak into it. Times are in ps at the slow corner (SS) with 5% OCV and the setup and hold
+Each run up to s48 was made from a clean worktree of the commit named, with its own build folder, so that edits
+during a run could not leak into it. The runs of records p28 and t37 (p28 to s58) were made in the main checkout,
+and those records name the commits and the changes made while they ran. Times are in ps at the slow corner (SS) with 5% OCV and the setup and hold
 uncertainty, unless the record says otherwise. WNS and TNS are setup. Hold is the worst hold slack. Placement
 figures use the flow's estimated parasitics, global route figures the global route's.
 
@@ -1148,6 +1149,36 @@ figures use the flow's estimated parasitics, global route figures the global rou
      - 0
      - 0; no drc marker, no LVS short
      - started beside s55, which empties build/signoff/ntm_probe-b0 at its start, so the levels check found no probe run of this GDS and power (8.8 mW) left out the probes; mutants 30 of 30, 20 of 20; no drc marker or LVS short; flat timing on its netlists PASS at SS and FF (hold +0.3 ps at FF, skew 69.8 and 62.5 ps); its figures were not taken into runs/signoff.csv
+   * - t37
+     - a918dc5 (built in the main checkout before the stage's prologue moved to eco_route.tcl in the same commit): t35 with ``top-eco-hold-probe``, p28's GDS
+     - ntm_top a0
+     - final, GDS
+     - +12.5
+     - 0
+     - +10.9
+     - 0
+     - 0 after the ECO route (64, 0)
+     - 23 delay buffers at 18 register inputs of probe 3's read data, 41 nets routed again
+   * - s57
+     - t36's build, from the patched copy, ``ntm_top_b0.toml``, ``--record``, alone after s55
+     - ntm_top b0
+     - whole sign-off run: SIGNOFF PASS, 29 checks
+     - +11.7
+     - 0
+     - +9.1
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 411.2 mW; IR drop 1.05%; mutants 30 of 30, 20 of 20; flat timing on its netlists PASS at SS and FF (hold +0.3 ps at FF); b0's top figures written to runs/signoff.csv
+   * - s58
+     - t37's build, ``--record``
+     - ntm_top a0
+     - whole sign-off run: SIGNOFF PASS, 29 checks
+     - +12.5
+     - 0
+     - +10.9
+     - 0
+     - 0; no drc marker, no LVS short
+     - power 407.5 mW; IR drop 1.04%; mutants 30 of 30, 20 of 20; flat timing on its netlists PASS at SS and FF (hold +6.4 ps at FF, inside the probes; skew 66.2 and 67.8 ps); a0's top figures written to runs/signoff.csv
 
 Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_clock.rst``, ``p5_probe.rst``,
 ``t1_top.rst``, ``p6_probe.rst`` (p6 and p7a), ``p8_probe.rst`` (p8 and p9), ``t2_top.rst``, ``p10_probe.rst``
@@ -1156,4 +1187,4 @@ Records: ``s1_windows.rst``, ``p1_probe.rst``, ``p2_probe.rst``, ``p3_macro_cloc
 ``t12_top.rst`` (t12 to t15), ``t16_top.rst`` (t15's global route and t16), ``b3_probe.rst`` (b3 to b5), ``t17_top.rst``
 (t17, with s22 and s23), ``t19_top.rst`` (t19, with p22, b6, s24 and s25 in the table only), ``t21_top.rst`` (t20n's
 end, t21, t22, t23 and t24, with s26, s27, p23, s28 and b7), ``t25_top.rst`` (p24, b8, s29, s30, t25 and t26), ``t27_top.rst`` (t27, s34, t28, s35 and t29),
-``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33, s38 to s41), ``p27_probe.rst`` (p27, t34, s42 to s48), ``p28_probe.rst`` (p28, b10, t35, t36, s49 to s56).
+``t30_top.rst`` (t30, t31, s37 and b0's top on t31), ``t32_top.rst`` (p25, p26, b9, t32, t33, s38 to s41), ``p27_probe.rst`` (p27, t34, s42 to s48), ``p28_probe.rst`` (p28, b10, t35, t36, s49 to s56), ``t37_top.rst`` (t37, s57, s58).

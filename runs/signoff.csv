@@ -29,7 +29,7 @@ ntm_probe-b0,timed_endpoints,27914
 ntm_probe-b0,wire_length_um,275795
 ntm_top-a0,bench_tap_flits_per_cycle,2
 ntm_top-a0,bench_trace_flits_per_cycle,1
-ntm_top-a0,cell_area_um2,5228.81
+ntm_top-a0,cell_area_um2,5230.49
 ntm_top-a0,core_area_um2,154917
 ntm_top-a0,die_area_um2,154917
 ntm_top-a0,excepted_endpoints,476
@@ -37,23 +37,23 @@ ntm_top-a0,exceptions,12
 ntm_top-a0,hold_slack_ns,0.010931
 ntm_top-a0,max_delays_ns,0.9375
 ntm_top-a0,period_ns,0.9375
-ntm_top-a0,power_mw,408.047
-ntm_top-a0,setup_slack_ns,0.012378
+ntm_top-a0,power_mw,407.539
+ntm_top-a0,setup_slack_ns,0.012457
 ntm_top-a0,synth_cells,9317
 ntm_top-a0,timed_endpoints,25774
-ntm_top-a0,wire_length_um,950212
+ntm_top-a0,wire_length_um,950233
 ntm_top-b0,bench_tap_flits_per_cycle,2
 ntm_top-b0,bench_trace_flits_per_cycle,1
-ntm_top-b0,cell_area_um2,5241.16
+ntm_top-b0,cell_area_um2,5239.77
 ntm_top-b0,core_area_um2,154917
 ntm_top-b0,die_area_um2,154917
 ntm_top-b0,excepted_endpoints,476
 ntm_top-b0,exceptions,12
-ntm_top-b0,hold_slack_ns,0.00811
+ntm_top-b0,hold_slack_ns,0.009072
 ntm_top-b0,max_delays_ns,0.9375
 ntm_top-b0,period_ns,0.9375
-ntm_top-b0,power_mw,411.286
-ntm_top-b0,setup_slack_ns,0.011362
+ntm_top-b0,power_mw,411.215
+ntm_top-b0,setup_slack_ns,0.011724
 ntm_top-b0,synth_cells,9317
 ntm_top-b0,timed_endpoints,25774
-ntm_top-b0,wire_length_um,950948
+ntm_top-b0,wire_length_um,950921

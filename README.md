@@ -14,11 +14,10 @@ response's payload in its trace record.
 the trace buffers at the west and east edges, the register files north of center with a 4.32 um routing channel
 above them, the tap registers along the south edge.*
 
-![ntm_top routed, run t32](runs/t32_top_routed.png)
+![ntm_top routed, run t37](runs/t37_top_routed.png)
 
-*The strip after detailed routing and its ECO steps (run t32, 1,505.95 x 102.87 um; t35 differs only in the
-threshold flavour of data cells and in its probes): eight probes around the top
-region, with the north band above them and the tap pads in the south band below.*
+*The a0 strip after detailed routing and its ECO steps (run t37, 1,505.95 x 102.87 um, signed off in run s58):
+eight probes around the top region, with the north band above them and the tap pads in the south band below.*
 
 ## Targets and results
 
@@ -30,15 +29,16 @@ these commits and runs:
   scan flops, a0's slew step and b0's clock step), put to sign-off in s51 (a0) and s55 (b0). Rows that name p21,
   b5 and their rebuilds keep those runs' figures. The runs were made in the main checkout, not in clean worktrees
   (run record p28).
-- Top: t35 (a0: t32's route to the lane Vt step, then the hold Vt step on p28's views, with p28's GDS) and t36 (b0's
-  top: the same database before the hold Vt step, balanced again to b10's views by its clock ECO), put to sign-off
-  in s52 and s56, read by flat timing with the probes' sign-off netlists, and measured for insertion delay on t32
-  (a0; the hold Vt step changes no clock cell) and t36. Rows that name earlier runs (t17, t21, t25, t30, t31) keep
-  those runs' figures. Coverage figures of the top are from t17's whole run (sources of 18ecced); s52 and s56
-  passed the check again.
-- Misses are listed in [signoff/pending](signoff/pending). runs/signoff.csv holds s42's and s47's figures for a0
-  (s51 and s52 passed its record check against them), s55's for the b0 probe and s48's for the b0 top (s56's
-  power figure lacks the probes' power, below).
+- Top: t37 (a0: t32's route to the lane Vt step, the hold Vt step on p28's views, then delay buffers on the top
+  register inputs whose hold from a probe is thin, with p28's GDS; run record t37) and t36 (b0's top: the same
+  database before the hold Vt step, balanced again to b10's views by its clock ECO), put to sign-off in s58 and
+  s57, read by flat timing with the probes' sign-off netlists, and measured for insertion delay on t32 (a0; the
+  hold steps change no clock cell) and t36. Rows that name earlier runs (t17, t21, t25, t30, t31) keep those runs'
+  figures. Coverage figures of the top are from t17's whole run (sources of 18ecced); s57 and s58 passed the
+  check again.
+- Misses are listed in [signoff/pending](signoff/pending). runs/signoff.csv holds s42's figures for the a0 probe
+  (s51 passed its record check against them), s55's for the b0 probe, s58's for the a0 top and s57's for the b0
+  top.
 - CI dry run of 501338f (a clean clone with an empty HOME): 10 passed, 0 failed. The commit after it changes only
   this line.
 
@@ -46,7 +46,7 @@ these commits and runs:
 |---|---|---|---|
 | bench_tap_flits_per_cycle | 2.0 | 2.0 (a0 and b0) | bench, workload run |
 | bench_trace_flits_per_cycle | 1.0 at the minimum credit count (13) | 1.0 at 13 credits; 0.9233 at 12, as the loop of 13 cycles gives | bench, workload run |
-| mutants | 26 of 30, 14 of 20 | top: no survivor in either revision (30 of 30, 20 of 20); probe: 29 of 30, 19 of 20 in a0 (survivors 20 and 107, listed below), b0 the same (survivors 21 and 107) | s52, s56; s51, s55 |
+| mutants | 26 of 30, 14 of 20 | top: no survivor in either revision (30 of 30, 20 of 20); probe: 29 of 30, 19 of 20 in a0 (survivors 20 and 107, listed below), b0 the same (survivors 21 and 107) | s58, s57; s51, s55 |
 | coverage | 90% of lines and branches | 100% of lines (1,026) and 99.461% of branches (369 of 371), with four points listed as left out | t17 sign-off |
 | trigger to freeze | 8 noc_clk cycles | last RAM write in T8 at the latest, 72 freezes | `make freeze-ram` |
 | window statistics | exact against a cycle model | 15,469 binned results, carries, saturation, wraps and clears | `make histogram-stats` |
@@ -57,19 +57,19 @@ these commits and runs:
 | probe routing | no marker | 0 in both revisions | p28, b10; s51, s55 |
 | probe utilization | 51% routed (a0), at most 56% (b0) | a0 51.38% (over, listed in pending), b0 53.01%, taps, tree and hold buffers counted (p27: 51.77%, p21: 50.83%) | p28; b10, `scripts/utilization.py` |
 | noc_clk skew in the probe | 5% of the period at port registers | port skew 19.7 ps against 46.9 ps; clock skew 56.9 ps; clock pin slew 23.5 ps at TT against 60 ps | p21, sign-off |
-| scan shift | every chain | probe a0: four chains of 1,629 and 1,630 flops; b0: four chains of 1,666 and 1,667; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p28; b10; t35 with p28 and t36 with b10, `make check-scan-top` |
+| scan shift | every chain | probe a0: four chains of 1,629 and 1,630 flops; b0: four chains of 1,666 and 1,667; top: 36 chains, 32 through the probes' chains and 4 of the top's own (1,083, 1,083 and 1,084 noc_clk flops, 138 fabric_clk flops); no mismatch on the routed netlists | p28; b10; t37 with p28 and t36 with b10, `make check-scan-top` |
 | probe power and IR drop | 1.5% per level | a0 49.8 mW, b0 50.3 mW; IR drop 0.70% (VDD) and 0.63% (VSS) in a0, 0.71% (VDD) and 0.82% (VSS) in b0 | s51; s55 |
-| SLVT share | at most 35% of cells | probe a0 5.1%, b0 5.7%, top 5.0% (a0 and b0) | p28; b10; t35, t36, `scripts/vt_mix.py` |
-| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins (5,922 shapes) identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b10 against p28; t36 against t35, `compare_revisions.py` |
+| SLVT share | at most 35% of cells | probe a0 5.1%, b0 5.7%, top 5.0% (a0 and b0) | p28; b10; t37, t36, `scripts/vt_mix.py` |
+| a0 and b0 outline and pins | identical | probe: outline and 893 pins (1,237 shapes) identical on the routed databases and LEFs; top: outline and 5,460 pins (5,922 shapes) identical (b0's top is a0's routed top balanced again to b0's views by its own clock ECO) | b10 against p28; t36 against t37, `compare_revisions.py` |
 | top size (own logic) | about 12,000 cells | 8,095 cells in the top region after placement, with port buffers, 2,760 lane repeaters and 996 head buffers in the bands and channels | t17, `scripts/channels.py` |
 | strip and channels | channels at most 12 um; die_area_um2 at most 156,500 | 1,505.952 x 102.87 um (154,917 um2), 14.6 to 1; channels 6.048 um between probes | t17, `scripts/channels.py` |
 | noc_clk and fabric_clk insertion delay (register arrival) | stated for integration | noc_clk 573.0 ps at SS, 462.0 at TT and 403.5 at FF at the top's own registers, the same in both revisions within 0.1 ps, of which the spine to the probes' pins 347.8, 282.5 and 247.8 ps (a0) and 344.1, 280.2 and 246.4 ps (b0); fabric_clk 141.6, 103.3 and 83.4 ps (b0 0.6 ps later) | t32, t36, extracted, `make top-clock-report` |
 | top global route | no overflow | 0, with 14,832 tap pads and 219 head relays; setup +65.0 ps and hold +4.8 ps after its repair (t30: +71.0 and +5.0) | t32 |
-| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0 (t36); the hold Vt step routes nothing; sign-off of t35 (s52), t36 (s56) and the probes (s51, s55): no rule violation, drc marker or LVS short | t32, t35, t36; s51, s52, s55, s56 |
-| top routed timing | setup at SS, hold at SS and FF | a0 (t35): setup +12.5 ps, hold +6.3 ps, no pin over the slew limit, power 407.5 mW. b0 (t36): setup +11.7 ps, hold +9.1 ps, no pin over the slew limit; its power was not read with the probes' (s56, below) | s52 on t35; s56 on t36 |
-| top IR drop | 1.5% per level | a0 1.04% (VSS) and 0.95% (VDD); b0 not measured with the probes' power (s56 read 0.67% without it) | s52; s56 |
-| noc_clk skew across the hierarchy | 100 ps | a0 (t35 with s52's and s51's netlists): skew 66.2 ps at SS and 67.8 ps at FF over 55,418 register pins; flat setup +9.1 ps at SS and +257.7 at FF, hold +22.8 ps at SS and **-1.8 ps at FF** (u_regs/g_rdata_input[3].rdata[19], from probe 3's cfg_rdata[19]): FAIL at FF, listed in pending. b0 (t36 with s56's and s55's netlists): skew 69.8 ps at SS and 62.5 ps at FF over 56,610 register pins; flat setup +11.4 ps at SS and +257.1 at FF, hold +15.7 ps at SS and +0.3 at FF: PASS at both corners | t35 and t36 with their sign-off netlists, `make check-flat-timing` |
-| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (28 checks); top a0: SIGNOFF PASS (30 checks); top b0: SIGNOFF FAIL (28 passed, levels failed: s56 ran beside s55, which had emptied the probe's run folder when s56 looked for it; not run again) | s51; s55; s52; s56; [signoff/pending](signoff/pending) |
+| top detailed route | no violation | 54 after the flow's three passes, 0 after the clock ECO's route, the lane step's and the lane Vt step's; b0's ECO route 0 (t36); the hold Vt step routes nothing; a0's hold step from the probes 0 after two passes (t37); sign-off of t37 (s58), t36 (s57) and the probes (s51, s55): no rule violation, drc marker or LVS short | t32, t36, t37; s51, s55, s57, s58 |
+| top routed timing | setup at SS, hold at SS and FF | a0 (t37): setup +12.5 ps, hold +10.9 ps, no pin over the slew limit, power 407.5 mW. b0 (t36): setup +11.7 ps, hold +9.1 ps, no pin over the slew limit, power 411.2 mW | s58 on t37; s57 on t36 |
+| top IR drop | 1.5% per level | a0 1.04% (VSS) and 0.95% (VDD); b0 1.05% (VSS) and 0.96% (VDD) | s58; s57 |
+| noc_clk skew across the hierarchy | 100 ps | a0 (t37 with s58's and s51's netlists): skew 66.2 ps at SS and 67.8 ps at FF over 55,418 register pins; flat setup +9.1 ps at SS and +257.7 at FF, hold +22.8 ps at SS and +6.4 at FF (a scan path inside the probes): PASS at both corners. b0 (t36 with s57's and s55's netlists): skew 69.8 ps at SS and 62.5 ps at FF over 56,610 register pins; flat setup +11.4 ps at SS and +257.1 at FF, hold +15.7 ps at SS and +0.3 at FF: PASS at both corners | t37 and t36 with their sign-off netlists, `make check-flat-timing` |
+| sign-off | SIGNOFF PASS at every level | probe a0: SIGNOFF PASS (29 checks); probe b0: SIGNOFF PASS (28 checks); top a0: SIGNOFF PASS (29 checks, the record written); top b0: SIGNOFF PASS (29 checks, the record written) | s51; s55; s58; s57; [signoff/pending](signoff/pending) |
 
 ## Status
 
@@ -82,11 +82,12 @@ at SS and FF in both revisions; the a0 probe's slew pins (35% slew margin at glo
 delays restated from the routed tops of both revisions; the hand-off SDCs without a driving cell on the clock
 ports; the b0 CRC mutant survivors (the trace case's full pairs); the documents' points of the last review of the
 interface and the specification; the histogram reads after a clear (1eacdc3, with the bench's hist_clear_readout
-check), with both probes built again from synthesis on the current flow (p28, b10) and both tops on their views
-(t35, t36), signed off in s51, s52 and s55; b0's top is not signed off (s56, levels, below). Open: flat timing of a0 at FF (hold -1.8 ps into the top's
-cfg_rdata input register of probe 3, signoff/pending), b0's top sign-off (s56 to be run again after its probe's run), the a0 probe's utilization (51.38% against 51%,
-signoff/pending), the probe's mutant survivors 20 and 107, make signoff from a clean checkout and the release,
-each below.
+check), with both probes built again from synthesis on the current flow (p28, b10), both tops on their views (t37,
+t36) and every level signed off again (s51, s55, s58 and s57), and flat timing passing at SS and FF in both
+revisions once a0's top took delay buffers on its thin hold paths out of the probes (t37). Open: the a0 probe's
+utilization (51.38% against 51%, signoff/pending), b10's thin hold margin (+0.3 ps at FF), the probe's mutant
+survivors 20 and 107, the reads of 1eacdc3 that no bench check makes, make signoff from a clean checkout and the
+release, each below.
 
 
 - RTL. The RTL was frozen at 0524d00. Four changes came since, each asked for by a report. A review of the AHB-Lite
@@ -196,12 +197,17 @@ each below.
   step (eco_clock_slew.tcl) fixed. The scan stitch now ends a chain whose last two flops are gated on its last
   free flop (14fd0d9). t35 runs a0's hold Vt step again on p28's views; t36 balances a0's route again to b10's
   views.
+- t37 (run record t37): flat timing of t35 missed hold by 1.8 ps at FF on a path from probe 3's cfg_rdata[19] into
+  the top's input register, where the top's own timing read +6.3 ps and the one top cell was already RVT. The
+  new stage top-eco-hold-probe (a918dc5, a0) puts delay buffers ahead of each top register input whose FF hold from
+  a probe is under 16 ps: 23 buffers at 18 inputs, all of probe 3's read data, 41 nets routed again to 0. b0's top
+  (t36) passed flat timing without it and does not take it.
 - Run t18, the top region widened to 60.048 um, was in detailed routing when the previous build machine was
   replaced. It was not run again, and its change is not in the flow.
 - Hand-off. `make handoff REV=a0` (or `REV=b0`) writes GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, and
   stand-alone SDCs per mode and corner, of both levels; the integration notes (doc/) go with them. The SDCs put no
   driving cell on the clock ports (0f345a8). Both revisions' hand-offs were written and read on p28, b10, t35 and
-  t36, and every SDC passes at every corner (integration notes, "Hand-off timing"). `make signoff` builds both
+  t36, a0's top again on t37, and every SDC passes at every corner (integration notes, "Hand-off timing"). `make signoff` builds both
   revisions of both levels and fails unless every level gives SIGNOFF PASS and every own check passes; it has not
   been run whole.
 - The final outlines stand: probe die 177.552 x 95.31 um, core 177.552 x 94.77 um; top die and core
@@ -238,10 +244,10 @@ each below.
   +5.8 ps, so its clock ECO and lane steps were not run again; only the hold Vt step was (t35).
 - Flat timing reads hold across the probes' pins worse than the top's own timing through the probe's views (t32
   with p27: -1.4 ps at FF at three tap timestamp registers, where the top read over +10 ps; t35 with p28: -1.8 ps
-  at FF at u_regs/g_rdata_input[3].rdata[19], from probe 3's cfg_rdata[19] through the probe's output buffer and
-  one lane head that is already RVT, so the hold Vt step has no cell to swap there). The top's hold Vt step keeps
-  20 ps of hold margin into probe pins and 10 ps elsewhere; where the two timings part was not traced. The miss
-  stands in signoff/pending.
+  at FF at u_regs/g_rdata_input[3].rdata[19], where the top read +6.3 ps, about 8 ps apart). The top keeps margins
+  for it: 20 ps of hold into probe pins and 10 ps elsewhere in the hold Vt step, and 16 ps on paths out of a probe
+  in a0's hold step from the probes (t37). Where the two timings part was not traced, so the margins are
+  measured, not derived.
 - b10's sign-off hold is +0.3 ps at FF (a scan path from u_histogram.g_statistics[1].maximum[23] into
   g_statistics[0].minimum[26]), where the clock step's own timing read +10 ps.
 - b10's delay nets were renamed on the routed database to the names that eco_clock_slew.tcl now gives, after a
