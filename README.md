@@ -39,8 +39,8 @@ these commits and runs:
 - Misses are listed in [signoff/pending](signoff/pending). runs/signoff.csv holds s42's figures for the a0 probe
   (s51 passed its record check against them), s55's for the b0 probe, s58's for the a0 top and s57's for the b0
   top.
-- CI dry run of 501338f (a clean clone with an empty HOME): 10 passed, 0 failed. The commit after it changes only
-  this line.
+- CI dry run of 2312dd8 (a clean clone with an empty HOME): 10 passed, 0 failed. The commits after it change only
+  this README and records of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
