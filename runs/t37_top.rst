@@ -92,5 +92,19 @@ Flat timing of b0 on s57's and s55's netlists gives what it gave on s56's: SS se
 69.8 ps over 56,610 register pins; FF setup +257.1 ps, hold +0.3 ps (b10's own scan path in the statistics), skew
 62.5 ps.
 
-Not run: ``make signoff`` whole from a clean checkout; the probe's setup and clock steps with the procs that
-moved into ``eco_route.tcl`` (only the two new procs were run, on p28's database before its setup step).
+The probe steps after the move
+------------------------------
+
+a918dc5 moved the ECO scripts' shared prologue into ``eco_route.tcl``, which the probe's setup step (a0) and
+clock step (b0) also use. Both were run again at 10a324a on copies of their input databases, in scratch build
+folders (``make probe-eco-setup REV=a0`` and ``make probe-eco-clock REV=b0`` with ``PROBE_WORK`` set, the earlier
+stages held with ``-o``, 6 threads):
+
+- a0's setup step from p28's ``5_route_pre_setup.odb``: the same log lines (net4447 to BUFx12f, 14 nets routed
+  again), the same route (234, 172, 172, 5, 0) and a ``5_route.odb`` identical byte for byte to p28's.
+- b0's clock step from b10's ``5_route_pre_clock.odb``: the same log lines (2 buffers moved, 6 delay and 17 hold
+  buffers, 46 nets), the same route (244, 192, 191, 9, 3, 3, 0), and a database whose DEF is identical to that of
+  b10's routed database, in which the six delay nets had been renamed by hand after the first run. The two .odb
+  files differ in their bytes, not in what they hold, so the plain delay names now come from the step itself.
+
+Not run: ``make signoff`` whole from a clean checkout; either probe from synthesis with these scripts.

@@ -251,9 +251,10 @@ release, each below.
 - b10's sign-off hold is +0.3 ps at FF (a scan path from u_histogram.g_statistics[1].maximum[23] into
   g_statistics[0].minimum[26]), where the clock step's own timing read +10 ps.
 - b10's delay nets were renamed on the routed database to the names that eco_clock_slew.tcl now gives, after a
-  first sign-off found them without parasitics; a rebuild runs the step with those names from the start and has not
-  been run that way. t36 was balanced to b10's views before the step's last hold repair, which left the register
-  arrivals within 0.1 ps.
+  first sign-off found them without parasitics. The committed step, run again from b10's database before it (run
+  record t37), gives a routed database whose DEF is the same as b10's line for line, names included; the probe has
+  not been built again from synthesis with it. t36 was balanced to b10's views before the step's last hold repair,
+  which left the register arrivals within 0.1 ps.
 - The histogram readout check (hist_clear_readout) reads each register in the third cycle after a clear ends. At
   the bench's clocks no AHB-Lite read lands in the first two cycles after a clear, and no AHB-Lite read reaches the
   reads of 0 after counting stops. At the probe's configuration bus a read issued in the cycle after the cfg_ack of
